@@ -1,0 +1,978 @@
+=======================
+Pingo-IME specification
+=======================
+
+Pingo-IME decrypts and authenticates the protected read data of the
+application processor's eight LPDDR5X channels. Each channel's PHY slice
+forwards 32 data and 4 side-band bits on both edges of a 400 MHz clock. A lane
+partition captures a returned line, decrypts it with AES-128 in counter mode
+and checks its 64-bit tag, which is a GF(2^64) hash of the ciphertext masked
+with one more AES block. The plaintext is parked in SRAM at the top, and a
+64-entry scoreboard returns each line on a 128-bit AXI4 read-data channel once
+its tag has been checked and it is the oldest line of its AXI ID. A line that
+fails returns zeros with SLVERR, so failed plaintext never leaves the block.
+
+The block is built in ASAP7 at 1.0 GHz from two levels. The lane
+(``ime_lane``) is hardened once and placed eight times as ``u_lane0`` to
+``u_lane7``. The top (``ime_top``) holds the lanes, 16 SRAM banks, the
+scoreboard, the AXI port and the register port. Everything seen at the ports
+and registers is specified in *Pingo-IME interface*.
+
+
+Data flow
+=========
+
+A line takes this path:
+
+- A request (lane, line address, AXI ID, key slot) is accepted on the east
+  edge. The top allocates a scoreboard entry and a line slot in the lane's
+  banks, and delivers the request to the lane.
+- The lane's counter engine computes four keystream blocks and a tag-mask
+  block while DRAM is busy, and parks them in one of four line contexts. A
+  request is admitted only when the engine can start it at once, so its
+  keystream is ready before the line can return.
+- The line returns as 16 data beats and 2 tag beats. The capture flops pair
+  the beats into 64-bit words, which cross an asynchronous FIFO into clk_core.
+- Each ciphertext word is hashed, XORed with its keystream word and written
+  into the lane's bank pair. The tag word is compared with the hash XOR the
+  tag mask, and the result goes to the scoreboard.
+- The scoreboard releases the lines of one ID in acceptance order. The release
+  path reads a line's four beats as soon as its last data word is written and
+  holds them at the output stage until the tag result arrives. A passed line
+  returns its data with OKAY. Any other line returns zeros with SLVERR and sets
+  a status bit, which can raise the interrupt.
+
+
+Levels and units
+================
+
+Every unit is one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 16 52
+
+   * - Level
+     - Unit
+     - Clock
+     - Function
+   * - lane
+     - ``ime_rx_capture``
+     - rx_clk, both edges
+     - DDR capture, pairing of beats into 64-bit words with their side-band
+   * - lane
+     - ``ime_cdc_fifo``
+     - rx_clk to clk_core
+     - 8 words of 72 bits, Gray pointers, overflow detection
+   * - lane
+     - ``ime_line_contexts``
+     - clk_core
+     - 4 accepted requests in return order
+   * - lane
+     - ``ime_counter_engine``
+     - clk_core
+     - AES-128 round unit of SBOX_COUNT S-boxes (``ime_aes_sbox``) over two
+       stages, key schedule on the fly with 4 S-boxes
+   * - lane
+     - ``ime_keystream_store``
+     - clk_core
+     - 512 keystream and 64 tag-mask bits for each context, clock-gated per
+       block
+   * - lane
+     - ``ime_hash``
+     - clk_core
+     - GF(2^64) multiply, 64 by 32 bits a cycle, 2 cycles a word
+   * - lane
+     - ``ime_decrypt_check``
+     - clk_core
+     - XOR, bank writes, tag compare, result
+   * - lane
+     - ``ime_key_copies``
+     - clk_core
+     - cipher and hash keys of both slots with their valid bits, non-scan
+   * - lane
+     - ``ime_lane_control``
+     - clk_core
+     - open, drain, flush and quiet states
+   * - top
+     - ``ime_request_intake``
+     - clk_core
+     - free lists of 64 entries and of 32 line slots a lane, 4 credits a
+       lane, LINE_INTERVAL timers, req_ready, delivery to the lanes
+   * - top
+     - ``ime_bank_pair`` (8)
+     - clk_core
+     - two fakeregfile_128x64 banks with their write and read registers
+   * - top
+     - ``ime_scoreboard``
+     - clk_core
+     - 64 entries, per-ID order, release choice
+   * - top
+     - ``ime_release_path``
+     - clk_core
+     - early bank reads, three-stage mux tree, output stage with skid
+       buffer, AXI output
+   * - top
+     - ``ime_register_port``
+     - cfg_clk
+     - register handshake, key shadow, irq register
+   * - top
+     - ``ime_core_registers``
+     - clk_core
+     - status, interrupt enable, commit, committed key, key load to the lanes
+   * - both
+     - ``ime_clock_mux``, ``ime_clock_gate``, ``ime_sync``,
+       ``ime_reset_sync``
+     - any
+     - wrappers for the clock mux, clock gate, two-flop synchronizer and
+       reset synchronizer
+
+Counter engine
+--------------
+
+The five counter blocks of a line go round a two-stage round unit in turn.
+With 16 S-boxes a pass is one full round, so a line takes 5 blocks times 10
+rounds, or 50 cycles. With 8 S-boxes a pass is half a round and a line takes
+100 cycles. All five blocks use the same round key for 5 (or 10) consecutive
+cycles, so one key-schedule step of 4 S-boxes serves them. The line time is
+LINE_INTERVAL = 800 / SBOX_COUNT, which holds only for SBOX_COUNT of 16 or 8.
+Any other count needs extra passes a round.
+
+We plan SBOX_COUNT = 16. The trial synthesis may set it to 8, which halves the
+rate, an accepted option, and lengthens the minimum return latency (see
+`Admission and return latency`_).
+
+The engine starts a delivered request in its arrival cycle or the next, and
+the keystream is in the store at most 800 / SBOX_COUNT + 6 cycles after
+lane_req_valid (56 cycles with 16 S-boxes).
+
+Words, hash and bank writes
+---------------------------
+
+The capture stage pairs a rising-edge beat with the next falling-edge beat
+into a 64-bit word and keeps both beats' side-band bits, so a FIFO word is
+72 bits. The beat and word format is given in *Pingo-IME interface*, section
+Lane inputs. The framing checks listed there in section Error cases are made
+on words at the FIFO output.
+
+The hash takes 2 cycles a word, and a word arrives every 2.5 ns, so the hash
+keeps pace with the FIFO. Word i of a line is XORed with its keystream and
+written to bank_wr_high = i[0] at bank_wr_addr = {line slot, i[2:1]}, so bank
+A holds the even and bank B the odd words.
+
+Lane boundary
+-------------
+
+The lane's pins to the top are on its north edge, with clk_core at the centre.
+The rx pins are at the centre of the south edge. Every clk_core output is
+registered at the lane boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk_core
+     - in
+     - 1
+     - core clock, fed from the top's clock mux
+   * - scan_clk
+     - in
+     - 1
+     - shift clock, fed from the top's scan_clk port
+   * - core_rst_n
+     - in
+     - 1
+     - raw core reset
+   * - test_mode, scan_en
+     - in
+     - 1
+     - test controls
+   * - scan_in, scan_out
+     - in, out
+     - 2
+     - the lane's two scan chains
+   * - rx_clk, rx_rst_n
+     - in
+     - 1
+     - forwarded clock and rx reset of the channel (south edge)
+   * - rx_dq, rx_sb
+     - in
+     - 32, 4
+     - data and side-band (south edge)
+   * - lane_req_valid
+     - in
+     - 1
+     - one-cycle pulse, a request already accepted at the top
+   * - lane_req_addr
+     - in
+     - 34
+     - line address
+   * - lane_req_slot
+     - in
+     - 1
+     - key slot
+   * - lane_req_entry
+     - in
+     - 6
+     - scoreboard entry, returned with done and result
+   * - lane_req_line
+     - in
+     - 5
+     - line slot in the lane's bank pair
+   * - key_load_valid
+     - in
+     - 1
+     - one-cycle pulse, loads key_load_cipher and key_load_hash into slot
+       key_load_slot and sets its valid bit
+   * - key_load_slot
+     - in
+     - 1
+     - slot to load
+   * - key_load_cipher
+     - in
+     - 128
+     - cipher key
+   * - key_load_hash
+     - in
+     - 64
+     - hash key
+   * - lane_open
+     - out
+     - 1
+     - 1 while the lane accepts requests
+   * - bank_wr_valid
+     - out
+     - 1
+     - writes one 64-bit word
+   * - bank_wr_high
+     - out
+     - 1
+     - 0 for bank A (even words), 1 for bank B (odd words)
+   * - bank_wr_addr
+     - out
+     - 7
+     - {line slot, word index / 2}
+   * - bank_wr_data
+     - out
+     - 64
+     - plaintext word
+   * - lane_done_valid
+     - out
+     - 1
+     - one-cycle pulse when the line's last data word is written, or the
+       line is aborted
+   * - lane_done_entry
+     - out
+     - 6
+     - entry of that line
+   * - lane_result_valid
+     - out
+     - 1
+     - one-cycle pulse, exactly one for each delivered request, after its
+       done
+   * - lane_result_entry
+     - out
+     - 6
+     - entry of that line
+   * - lane_result_code
+     - out
+     - 2
+     - 0 PASS, 1 TAG_FAIL, 2 POISON, 3 ABORT
+
+The top delivers at most 4 outstanding requests to a lane, spaced by at least
+LINE_INTERVAL cycles, and treats each lane_result_valid as the return of one
+credit. Results come in the order the requests were delivered. A request that
+arrives while the lane is not open completes with ABORT.
+
+
+Cryptography
+============
+
+Only AES-128 encryption is used. Blocks and keys are 128-bit integers in the
+byte order of the AES standard (FIPS 197), so bit 127 is the most significant
+bit of byte 0. The cipher is summarized in *An Embedded Cryptosystem
+Implementing Symmetric Cipher and Public-Key Crypto Algorithms in Hardware*,
+section 2.2.1, and the field multiply in *FPGA Implementation of Elliptic Curve
+Cryptography Engine for Personal Communication Systems*, section 2.1.1.
+
+Key slot s (0 or 1) holds a cipher key K of 128 bits and a hash key H of
+64 bits. For a line with line address A, the counter blocks and keystream are::
+
+    CTR_j = {A[33:0], 91'b0, j[2:0]}          j = 0 .. 4
+    E_j   = AES128(K, CTR_j)
+
+The ciphertext words c_0 to c_7 are the line's words 0 to 7 and word 8 is the
+received tag. AXI beat b (0 to 3) carries::
+
+    plaintext_b[127:0] = {c_(2b+1), c_(2b)} XOR E_b
+
+so word i uses E_(i/2)[63:0] when i is even and E_(i/2)[127:64] when i is odd.
+The tag mask is M = E_4[63:0].
+
+The hash works in GF(2^64) with a polynomial basis. Bit i of a 64-bit word is
+the coefficient of x^i, and products are reduced modulo
+P(x) = x^64 + x^4 + x^3 + x + 1::
+
+    y = 0
+    for i = 0 .. 7:  y = (y XOR c_i) * H
+    T = y XOR M
+
+The line passes when the received tag word equals T. Note that the last word
+is multiplied by H as well. Without that multiply, a bit flipped in c_7 and the
+same bit flipped in the tag would pass.
+
+
+Admission and return latency
+============================
+
+A lane admits a request only when one of its four line contexts is free and
+the engine can start the line at once. The intake keeps 4 credits a lane and
+a LINE_INTERVAL timer a lane, and req_ready follows from them together with
+the free lists and the commit state. The exact rule is given in *Pingo-IME
+interface*, section Request bus.
+
+The memory controller returns the first beat of a line no sooner than a
+minimum latency after acceptance. That minimum is chosen so that the keystream
+is always in the store before the line's first word can be read from the FIFO,
+so no word ever waits in the FIFO for keystream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step, from the acceptance edge
+     - 16 S-boxes
+     - 8 S-boxes
+   * - delivery to lane_req_valid at the lane, budget including the pipeline
+       registers on the long wires to the far lanes
+     - 8
+     - 8
+   * - engine start, in the arrival cycle or the next
+     - 1
+     - 1
+   * - rounds, 5 blocks of 10 rounds (800 / SBOX_COUNT)
+     - 50
+     - 100
+   * - round pipeline drain and keystream store write
+     - 5
+     - 5
+   * - keystream ready, in clk_core cycles
+     - 64
+     - 114
+
+This gives the minimum return latency of 64 ns with 16 S-boxes and 114 ns with
+8. The first word reaches the XOR only after its falling beat, the FIFO write,
+two synchronizer stages and the FIFO read, and those cycles are not counted.
+They are margin.
+
+The FIFO holds 8 words, sized for the crossing alone. While the memory
+controller keeps its rules the FIFO never fills, so a write into a full FIFO
+means that a rule was broken. The rx side reports the overflow and the lane
+drains (see `Drain`_).
+
+A lane sustains one line per LINE_INTERVAL, which is 50 cycles with 16
+S-boxes against the 55 cycles required. Eight lanes then move 10.2 GB/s at
+most, against the 9.3 GB/s required.
+
+
+Release
+=======
+
+The scoreboard keeps these rules:
+
+- An entry is allocated at acceptance with the line's ID, lane, line slot and
+  key slot.
+- A line becomes eligible for release choice in the cycle after the previous
+  accepted line of its ID was chosen, or at once when none is outstanding. It
+  must also have its last data word written (lane_done) or a failed result.
+- The release path reads the chosen line's four beats from its bank pair right
+  away and holds them at the output stage until the line's result has arrived.
+  PASS gives the data with OKAY, and any other code gives zeros with SLVERR.
+- An entry and its line slot are freed only when the line has been chosen, its
+  result has arrived and its fourth beat has been read from the banks. A late
+  result can therefore never be recorded against an entry that a newer line
+  reuses.
+- A line slot is never read while it is being written. A simulation assertion
+  checks this.
+
+A single ID streaming over all eight lanes needs a line every 55 / 8, or about
+6.9 cycles. Because the next line of the ID is eligible one cycle after the
+previous one was chosen, the port rather than the choice sets the pace, at one
+line every four cycles. The output stage has a skid buffer, so axi_rready can
+fall without a bubble.
+
+The choice between eligible lines of different IDs is not fixed. Any order
+between IDs is allowed at the port.
+
+
+Key shadow and commit
+=====================
+
+Key words written through the register port go into a shadow register in
+cfg_clk and are acknowledged at once. A write to COMMIT moves the whole shadow
+(128-bit cipher key and 64-bit hash key) into a slot in one handshake:
+
+- The commit is held in clk_core, without acknowledge, until no line of that
+  slot is outstanding in any lane. While it is pending req_ready is 0 for
+  every lane, because req_ready is registered and cannot look at req_slot.
+- The core then copies the shadow into its committed-key register, loads it
+  into every lane's key copy for that slot, sets the slot's valid bit and
+  acknowledges.
+- The key load reaches the lanes over registers no slower than the request
+  delivery, so a request accepted after the commit always finds the new key in
+  its lane.
+- Requests accepted before the commit is applied use the old key and those
+  accepted after it use the new key. No line uses a mix.
+- The shadow does not change while a commit is pending, because the port
+  carries one access at a time.
+
+The shadow is not cleared by cfg_rst_n, so a commit in flight always copies a
+complete key. A cfg reset aborts a commit that has not been applied. After the
+reset the port holds every access until clk_core confirms that no commit is
+pending, and only then clears the shadow to zero and resumes. A slot therefore
+holds either its complete old key or the complete new one, and a cleared key is
+never loaded by the reset itself.
+
+
+Memories
+========
+
+The banks are the kit's two-port register file fakeregfile_128x64. It is
+8.36 by 33.6 um, has one read and one write port with pins on its left edge on
+M4, and gives read data 218 ps after rclk. Both clocks are clk_core. Bank A
+holds the low and bank B the high 64 bits of each AXI beat, at address
+{line slot, beat}, so a lane's pair holds 32 lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Pin
+     - Dir
+     - Width
+     - Function
+   * - wclk
+     - in
+     - 1
+     - write clock (clk_core)
+   * - wen_in
+     - in
+     - 1
+     - write enable
+   * - waddr_in
+     - in
+     - 7
+     - write address
+   * - wdata_in
+     - in
+     - 64
+     - write data
+   * - wmask_in
+     - in
+     - 64
+     - bit n is written when wmask_in[n] is 1
+   * - rclk
+     - in
+     - 1
+     - read clock (clk_core)
+   * - ren_in
+     - in
+     - 1
+     - read enable
+   * - raddr_in
+     - in
+     - 7
+     - read address
+   * - rdata_out
+     - out
+     - 64
+     - read data, updated at the rising edge of rclk when ren_in is 1 and
+       held otherwise
+
+The simulation model shipped with the kit has different ports, so the project
+keeps its own behavioural model, written from the kit's LEF and Liberty. The
+Liberty is characterized at the typical corner only. Timing at every corner
+derates the macro by 10%, and figures that rest on it are estimates.
+For static IR drop each bank counts as 2 mW.
+
+The bank wrapper forces the read data to zero while test_mode is 1, ahead of
+the read registers, which are on scan chains. Plaintext left in the banks can
+therefore not be shifted out.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Clock
+     - Period
+     - Uncertainty, setup / hold
+     - Where
+   * - clk_core
+     - 1.0 ns
+     - 30 / 8 ps
+     - top and every lane
+   * - rx0_clk to rx7_clk (rx_clk in the lane)
+     - 2.5 ns, data on both edges
+     - 50 / 8 ps
+     - one lane each, asynchronous to every other clock
+   * - cfg_clk
+     - 10 ns
+     - 30 / 8 ps
+     - register port, asynchronous
+   * - scan_clk
+     - 10 ns
+     - 30 / 8 ps
+     - every register in shift mode
+
+Every functional clock passes a clock mux (``ime_clock_mux``) at its root,
+which selects scan_clk when test_mode is 1. The top has one for clk_core and
+one for cfg_clk. The lane has one for clk_core and one for rx_clk. The lane's
+clk_core pin is fed by the top's muxed clk_core and its scan_clk pin by the
+top's scan_clk port. The select is static and changes only while the resets
+are asserted, so no glitch-free switch is needed. The rx_clk runs freely while
+the PHY slice is trained.
+
+Clock gates use ``ime_clock_gate``, the kit's integrated clock gate with its
+test enable driven by scan_en. The keystream store is gated per block.
+
+clk_core enters the top at the north centre and runs as a balanced spine along
+the north band, with taps down to each lane's clock pin and each bank pair. The
+spine stays north of the keep-out. The lane's rx_clk has a short tree of its
+own that feeds the capture flops in an exclusive region at the south edge,
+apart from the clk_core tree. Clock tree cells are LVT, because RVT cells would
+reach the insertion limit.
+
+Every crossing between clocks is held to a maximum delay of 800 ps, which is
+the specification's limit for the Gray pointers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Crossing
+     - Direction
+     - Method
+   * - FIFO write pointer
+     - rx_clk to clk_core
+     - Gray code, two-flop synchronizer
+   * - FIFO read pointer
+     - clk_core to rx_clk
+     - Gray code, two-flop synchronizer
+   * - overflow flag
+     - rx_clk to clk_core
+     - two-flop synchronizer
+   * - flush request and acknowledge
+     - both ways
+     - four-phase handshake, two-flop synchronizers
+   * - rx reset state (rx_in_reset)
+     - rx_clk to clk_core
+     - two-flop synchronizer
+   * - register access
+     - both ways
+     - four-phase handshake, two-flop synchronizers, address and data held
+       stable
+   * - shadow key
+     - cfg_clk to clk_core
+     - qualified by the commit handshake
+   * - cfg reset and post-reset confirmation
+     - both ways
+     - two-flop synchronizers
+   * - interrupt level
+     - clk_core to cfg_clk
+     - two-flop synchronizer, then the irq register
+
+
+Errors and interrupt
+====================
+
+Every delivered request ends with one result code from its lane:
+
+- PASS when the tag matches.
+- TAG_FAIL when it does not.
+- POISON when the poison bit was set on any beat of the line.
+- ABORT when the slot was not valid at acceptance, or the line was still
+  outstanding when the lane began to drain.
+
+A line with several faults takes the first code in the order ABORT, POISON,
+TAG_FAIL. Each code other than PASS sets its sticky bit in STATUS, which lives
+in clk_core. If a clear and a new failure of the same kind meet in one cycle,
+the bit stays set. The core's interrupt level is the OR of the enabled STATUS
+bits. irq is a cfg_clk register fed by a two-flop synchronizer of that level.
+The port-level behaviour is given in *Pingo-IME interface*, sections Read data
+and Error cases.
+
+
+Drain
+=====
+
+A lane drains on an rx reset, on a FIFO overflow reported by its rx side and
+on a framing error. After a core reset every lane starts in the drain state.
+The side-band carries no request identity, so a lane must never pair a stale
+line with a new request. The drain works as follows:
+
+- lane_open falls, so the intake drops req_ready for the lane.
+- Every context completes with done and result ABORT, one per cycle, in order.
+  Requests that arrive while the lane is closed also complete with ABORT.
+- Words read from the FIFO are discarded.
+- The core side raises flush_req (a level) to the rx side. The rx side, while
+  it sees the request, clears its overflow flag, writes nothing and returns
+  flush_ack. The handshake completes as request high, acknowledge high,
+  request low, acknowledge low.
+- After the handshake a quiet time of QUIET_CYCLES = 256 clk_core cycles must
+  pass with no word read from the FIFO. Any word read restarts the count.
+- The lane reopens when the rx side is out of reset (rx_in_reset = 0), the
+  flush handshake has completed, the quiet time has passed and no context is
+  left.
+
+The flush handshake is answered only on a running rx_clk by an rx side that is
+out of reset. A lane whose rx_clk stopped during a reset therefore stays closed
+until the clock runs again and the rx side has cleared its FIFO write side.
+
+The quiet time outlasts the memory controller. Every line still to come was
+accepted before req_ready fell, a few cycles after the drain began at the
+latest, and its last beat arrives within 200 ns of its acceptance. The quiet
+time starts only after the flush handshake and lasts at least 256 ns, so it
+ends after the last stale beat, with a few cycles to spare for the capture and
+the crossing. On an overflow or framing error the controller is not
+told, and its remaining lines for the lane arrive and are discarded in this
+way.
+
+
+Resets
+======
+
+There are three kinds of reset: core_rst_n, cfg_rst_n and rx0_rst_n to
+rx7_rst_n (rx_rst_n in the lane). All are active low and asserted
+asynchronously. Each clock domain has its own reset synchronizer
+(``ime_reset_sync``), two flops with an asynchronous reset, asserted at once
+and released on the second edge of their clock. Every other flop has a
+synchronous reset driven by a synchronizer output, because the kit's scan flops
+have no asynchronous reset. The exceptions are the key shadow, which cfg_rst_n
+does not clear, and the read-data register of the register handshake, both
+given below.
+
+req_ready, axi_rvalid and reg_ack are registers ANDed with the raw reset of
+their own domain, so they fall as the reset is asserted and no port accepts a
+transfer while the logic behind it is in reset. Resets may be asserted alone
+or together, at any time.
+
+Core reset
+----------
+
+core_rst_n resets all of clk_core at the top and in every lane:
+
+- req_ready and axi_rvalid fall at once. Every accepted request is discarded
+  and no response is returned for it.
+- STATUS and IRQ_ENABLE return to their reset values, and both slots' valid
+  bits, the committed key and the lanes' key copies are cleared.
+- In each lane the rx-domain synchronizer takes rx_rst_n AND core_rst_n, so
+  the core reset also resets the rx side. Every lane then starts in the drain
+  state and reopens as described in `Drain`_.
+- The cfg side is not reset, so a register access can be in flight. The core
+  answers a request that is still high after the reset, which can apply a
+  write a second time. Every write gives the same result when repeated. To
+  keep the handshake in step, the cfg side starts an access only while its
+  synchronized acknowledge is low. The core's read-data register for the
+  handshake is not reset, so that a read acknowledged across the reset
+  returns one consistent value.
+
+cfg reset
+---------
+
+cfg_rst_n resets the cfg_clk side of the register port:
+
+- reg_ack falls at once. An access in flight is dropped without an
+  acknowledge.
+- The irq register is cleared. After the reset it follows the core's
+  interrupt level again, since STATUS lives in clk_core and is kept.
+- cfg_rst_n is also synchronized into clk_core, where it aborts a commit that
+  has not been applied. The shadow key is kept through the reset and cleared
+  only after clk_core confirms that no commit is pending (see `Key shadow and
+  commit`_).
+
+rx reset
+--------
+
+rxN_rst_n resets the rx side of lane N:
+
+- The rx side's flops are cleared on rx_clk. If rx_clk is stopped, they are
+  cleared on its first edges after it restarts, because the synchronizer holds
+  its output low for two edges after the release.
+- The core side of the lane, including the FIFO read side, is reset through a
+  two-flop synchronizer (rx_in_reset) and the lane drains.
+- req_ready[N] is a clk_core register, cleared through the synchronizer and
+  the lane's registered lane_open. An rx reset never changes it
+  asynchronously. Requests accepted before it falls complete with SLVERR
+  (ABORT).
+
+Minimum lengths
+---------------
+
+Each reset must be long enough that every clock, pipeline and handshake that
+it clears has settled before it is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 14 14
+
+   * - Reset
+     - What must settle inside the pulse
+     - Need
+     - Minimum
+   * - rx_rst_n
+     - one rx_clk edge for the rx side (2.5 ns). rx_in_reset asserted in
+       clk_core within three edges and lane_open and req_ready[N] registered
+       low after it, so that the core side is in reset before the rx side
+       leaves it and no side reads the other's stale pointer (about 6 ns).
+     - about 6 ns
+     - 4 rx_clk cycles (10 ns), rx_clk running during or after it
+   * - core_rst_n
+     - one clk_core edge for clk_core itself. The rx side of every lane, which
+       the core reset resets as an rx reset, at the rx minimum (10 ns).
+     - 10 ns
+     - 16 clk_core cycles
+   * - cfg_rst_n
+     - the first cfg_clk edge (up to 10 ns) lowers the register request.
+       clk_core sees the reset and the low request through its synchronizers
+       (3 ns), aborts or finishes a commit and lowers its acknowledge (1 ns),
+       so no stale acknowledge or confirmation meets the first access after
+       the reset (about 14 ns).
+     - about 14 ns
+     - 4 cfg_clk cycles (40 ns)
+
+The synchronizers that carry another domain's state into clk_core (Gray
+pointer, flush acknowledge, register request) are cleared at the first edge and
+refill from their sources within three edges of the release, so they set no
+length. The flush handshake is started anew by the drain after the reset. The
+core reset leaves 6 cycles of margin over the rx side, and the rx and cfg
+resets leave more.
+
+
+Modes and scan
+==============
+
+The block has two modes:
+
+- func, with test_mode 0 and scan_en 0.
+- shift, with test_mode 1, scan_en 1 and scan_clk at every register.
+
+Key material is held in non-scan flops that clear while test_mode is 1. This
+applies to the key shadow in cfg_clk, the committed-key register at the top,
+the lanes' key copies and the counter engine's round-key register. The reset
+synchronizers' own flops need an asynchronous reset, which no scan flop of the
+kit has, so they stay off the chains as well. Every other register is on a scan
+chain.
+
+The resets must be asserted while test_mode changes, with the functional clocks
+running for at least the minimum lengths before test_mode rises. The datapath
+(keystream store, hash state, plaintext words) is then cleared before the first
+shift, the key material clears when test_mode rises and the banks' read data is
+forced to zero. No key, keystream or plaintext can reach scan_out. This is the
+fix for rows DR-8 and SR-6 of *Pingo-IME design review*. In test mode the reset
+synchronizers pass their input straight through, so the tester controls every
+reset directly.
+
+The top has 20 chains. Chain 2N + c is lane N's chain c (c = 0 or 1), passed
+through the top, and chains 16 to 19 are the top's own. In RTL scan_out is
+tied to zero and scan_in is unused. The flow swaps flops for scan flops and
+stitches the chains. scan_en reaches the clock gates as their test enable.
+
+
+Floorplan
+=========
+
+The lane is 1:2 in height to width, as the floorplan tools define aspect, at
+52% utilization, routed on M1 to M6. It is about 126 by 63 um (derived in
+`Outline`_). The rx pins are at the centre of the south edge with the rx region
+right behind them. The FIFO sits on that region's north side, then the hash,
+decrypt and tag check, and the counter engine fills the middle. The request
+queue, keystream store and key copies lie along the north edge, where the pins
+to the top are, with clk_core at its centre. Power straps run on M5 and M6.
+
+The top is about 1,160 by 125 um on M1 to M7. The lanes sit in one row along
+the south edge, lanes 0 to 3 west and 4 to 7 east of a 60 by 50 um keep-out at
+the centre of that edge, with 10 um channels. The keep-out holds the memory PLL
+and is a placement and routing blockage on every layer. Each lane's bank pair
+stands above it, the two banks facing each other across a 10 um channel that
+holds their write and read registers. The scoreboard, the last mux stage and
+the AXI port are at the north centre. Request intake is at the east end, and
+the register port and key store at the west end. The clk_core spine and the
+release path stay north of the keep-out. Power straps run on M7.
+
+
+Budgets
+=======
+
+Outline
+-------
+
+The lane outline is sized from its cell count, with its flops counted at the
+area of the kit's scan flops, which are several times larger than its logic
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area
+   * - about 4,500 flops as scan flops, 0.36 um² each
+     - 1,620 um²
+   * - the other 21,500 of 26,000 cells, about 0.1 um² each (estimate)
+     - 2,150 um²
+   * - 10% for the clock tree and timing repair
+     - 380 um²
+   * - cell area
+     - about 4,150 um²
+   * - core area at 52% utilization
+     - about 7,980 um²
+   * - outline at 1:2
+     - about 126 by 63 um
+
+The outline is fixed from the first synthesis's scan-swapped area, so a lane
+that comes out larger shows in the utilization check rather than in a padded
+floorplan.
+
+The top is the width of eight lanes (1,008 um), the keep-out (60 um) and eight
+10 um channels between the lanes and beside the keep-out, which is 1,148 um,
+with a few microns at each end, so about 1,160 um. Its height is the lane
+(63 um), a channel (10 um), the bank pair (33.6 um) and a north band of about
+18 um for the spine, the mux stages and the scoreboard, so about 125 um. The
+channels stay within the specification's limit of 12 um.
+
+Release latency
+---------------
+
+Release latency runs from the last tag beat at a lane's pins to the handshake
+of that line's last AXI beat, without contention. It is counted in clk_core
+edges at the worst phase of rx_clk. Edges 1 and 2 take the capture of the
+falling tag beat and its FIFO write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Tag path
+     - Data path
+   * - 3
+     - tag word written, first synchronizer stage
+     - last data word read from the FIFO
+   * - 5
+     -
+     - last data word hashed, XORed and written to its bank
+   * - 6
+     - tag word read from the FIFO
+     - release choice
+   * - 7
+     - tag compare
+     - read address registered
+   * - 8
+     - result registered at the lane's pins
+     - bank read
+   * - 9
+     - result at the release control
+     - mux stage 1
+   * - 10
+     - release decision
+     - mux stage 2
+   * - 11
+     -
+     - mux stage 3
+   * - 12
+     -
+     - beat 0 in the output stage
+   * - 13 to 16
+     -
+     - four handshakes, axi_rlast at 16
+
+The total is 16 cycles against the specification's limit of 20. The data path
+never waits for the tag. A synchronizer that resolves a cycle late, or one more
+register stage on the 500 um result path, still leaves two cycles.
+
+Lane input window
+-----------------
+
+The bit time is 1.25 ns. With data valid 300 ps either side of each forwarded
+edge at the pins, a beat may change from 0.3 ns after one edge and settles by
+0.3 ns before the next, so the constraints put -min 0.3 and -max 0.95 ns on
+both edges, counted at the pin. The rx_clk insertion is planned near 150 ps and
+the pin-to-D delays are matched to it within the 60 ps spread. Setup then keeps
+about 150 ps after the 50 ps uncertainty, 5% OCV and the flops' own setup time,
+and hold keeps about 210 ps.
+
+Clock insertion, IR drop and cells
+----------------------------------
+
+The lane and the top share these limits. Where both levels lie on one path, as
+for the clk_core insertion and the static IR drop, their shares add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Lane
+     - Top
+     - Limit
+   * - clk_core insertion
+     - 250 ps
+     - 300 ps trunk
+     - 600 ps
+   * - clk_core skew
+     - balanced inside the lane
+     - balanced against the lanes' views
+     - 100 ps over both
+   * - rx_clk insertion
+     - 150 ps
+     - none
+     - 200 ps
+   * - rx capture spread
+     - 30 ps
+     - none
+     - 30 ps
+   * - rx pin-to-D spread
+     - 60 ps
+     - none
+     - 60 ps
+   * - static IR drop
+     - 1.0%
+     - 2.0%
+     - 3% in all
+   * - SLVT share of cells
+     - at most 32%
+     - at most 32%
+     - 32%
+   * - cells (estimate)
+     - 26,000
+     - 15,000 of the top's own logic
+     - ceilings locked at twice the estimates
+   * - clock tree cells
+     - LVT
+     - LVT
+     -
+
+The rx spreads take the whole limit in the lane because the top adds nothing
+to the rx paths. The cell ceilings are twice the estimates because synthesis
+settings alone can move a count by half. The first synthesis's counts are
+reported against 26,000 and 15,000, and SBOX_COUNT is set to come nearest.
+
+
+Model checking
+==============
+
+The results are added when the models have run.
+
+
+RTL status
+==========
+
+The RTL freeze has not been declared.
