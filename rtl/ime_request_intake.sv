@@ -1,0 +1,390 @@
+// Request intake with free lists, credits, line interval and lane delivery.
+module ime_request_intake #(
+  parameter int LINE_INTERVAL = 50
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             core_rst_n,
+
+  input  logic             req_valid,
+  input  logic [2:0]       req_lane,
+  input  logic [33:0]      req_addr,
+  input  logic [5:0]       req_id,
+  input  logic             req_slot,
+  output logic [7:0]       req_ready,
+
+  input  logic [7:0]       lane_open,
+  input  logic             commit_pending,
+  input  logic [7:0]       lane_result_valid,
+  input  logic [7:0][5:0]  lane_result_entry,
+
+  input  logic             free_valid,
+  input  logic [5:0]       free_entry,
+  input  logic [2:0]       free_lane,
+  input  logic [4:0]       free_line,
+
+  output logic [1:0]       slot_idle,
+
+  output logic [7:0]       lane_req_valid,
+  output logic [7:0][33:0] lane_req_addr,
+  output logic [7:0]       lane_req_slot,
+  output logic [7:0][5:0]  lane_req_entry,
+  output logic [7:0][4:0]  lane_req_line,
+
+  output logic             allocate_valid,
+  output logic [5:0]       allocate_entry,
+  output logic [5:0]       allocate_id,
+  output logic [2:0]       allocate_lane,
+  output logic [4:0]       allocate_line,
+  output logic             allocate_slot
+);
+
+  localparam int TIMER_WIDTH = $clog2(LINE_INTERVAL);
+  localparam int CREDITS     = 4;
+
+  // PRIORITY SEARCH
+  function automatic logic [7:0] lowest_onehot8(input logic [7:0] vector);
+    logic seen;
+    seen = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      lowest_onehot8[index] = vector[index] && !seen;
+      seen = seen || vector[index];
+    end
+  endfunction
+
+  // Split into groups of eight to keep the search within one cycle
+  function automatic logic [63:0] lowest_onehot64(input logic [63:0] vector);
+    logic [7:0] group_any;
+    logic [7:0] group_first;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |vector[8*group +: 8];
+    end
+    group_first = lowest_onehot8(group_any);
+    for (int group = 0; group < 8; group++) begin
+      lowest_onehot64[8*group +: 8] = group_first[group] ? lowest_onehot8(vector[8*group +: 8]) : 8'd0;
+    end
+  endfunction
+
+  function automatic logic [5:0] onehot_index(input logic [63:0] onehot);
+    onehot_index = '0;
+    for (int index = 0; index < 64; index++) begin
+      if (onehot[index]) onehot_index = onehot_index | 6'(index);
+    end
+  endfunction
+
+  // INPUT REGISTERS
+  logic [7:0]      lane_open_q;
+  logic            commit_pending_q;
+  logic [7:0]      result_valid_q;
+  logic [7:0][5:0] result_entry_q;
+  logic            free_valid_q;
+  logic [5:0]      free_entry_q;
+  logic [2:0]      free_lane_q;
+  logic [4:0]      free_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_open_q      <= '0;
+      commit_pending_q <= 1'b0;
+      result_valid_q   <= '0;
+      result_entry_q   <= '0;
+      free_valid_q     <= 1'b0;
+      free_entry_q     <= '0;
+      free_lane_q      <= '0;
+      free_line_q      <= '0;
+    end else begin
+      lane_open_q      <= lane_open;
+      commit_pending_q <= commit_pending;
+      result_valid_q   <= lane_result_valid;
+      result_entry_q   <= lane_result_entry;
+      free_valid_q     <= free_valid;
+      free_entry_q     <= free_entry;
+      free_lane_q      <= free_lane;
+      free_line_q      <= free_line;
+    end
+  end
+
+  // ACCEPTANCE
+  // The request pins arrive late in the cycle, so only the ready drop and the
+  // request register sit behind them. The free lists, counts and delivery
+  // work on the registered request one cycle later.
+  logic [7:0]  req_ready_q;
+  logic        accept;
+  logic [7:0]  accept_lane;
+  logic        request_valid_q;
+  logic [2:0]  request_lane_q;
+  logic [33:0] request_addr_q;
+  logic [5:0]  request_id_q;
+  logic        request_slot_q;
+  logic [7:0]  request_lane_select;
+
+  assign accept      = req_valid && req_ready_q[req_lane];
+  assign accept_lane = accept ? 8'(1) << req_lane : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_lane_q  <= '0;
+      request_addr_q  <= '0;
+      request_id_q    <= '0;
+      request_slot_q  <= 1'b0;
+    end else begin
+      request_valid_q <= accept;
+      request_lane_q  <= req_lane;
+      request_addr_q  <= req_addr;
+      request_id_q    <= req_id;
+      request_slot_q  <= req_slot;
+    end
+  end
+
+  assign request_lane_select = request_valid_q ? 8'(1) << request_lane_q : 8'd0;
+
+  // ENTRY FREE LIST
+  // The candidate is found one cycle ahead. The search skips the current
+  // candidate, so a new one is ready in the cycle after every allocation.
+  logic [63:0] entry_free_q;
+  logic [6:0]  entry_free_count_q;
+  logic [5:0]  entry_index_q;
+  logic        entry_candidate_valid_q;
+  logic [63:0] entry_candidate;
+  logic [63:0] entry_search;
+  logic [63:0] entry_found;
+  logic        entry_refresh;
+  logic [63:0] entry_release;
+  logic [6:0]  entry_unclaimed;
+  logic        entry_spare_one;
+  logic        entry_spare_two;
+
+  assign entry_candidate = entry_candidate_valid_q ? 64'(1) << entry_index_q : 64'd0;
+  assign entry_search    = entry_free_q & ~entry_candidate;
+  assign entry_found     = lowest_onehot64(entry_search);
+  assign entry_refresh   = request_valid_q || !entry_candidate_valid_q;
+  assign entry_release   = free_valid_q ? 64'(1) << free_entry_q : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_free_q            <= '1;
+      entry_free_count_q      <= 7'd64;
+      entry_index_q           <= '0;
+      entry_candidate_valid_q <= 1'b0;
+    end else begin
+      entry_free_q       <= (entry_free_q & ~(request_valid_q ? entry_candidate : 64'd0)) | entry_release;
+      entry_free_count_q <= entry_free_count_q - 7'(request_valid_q) + 7'(free_valid_q);
+      if (entry_refresh) begin
+        entry_index_q           <= onehot_index(entry_found);
+        entry_candidate_valid_q <= |entry_search;
+      end
+    end
+  end
+
+  // Entries left for a request in the next cycle, after the registered
+  // request and one accepted in this cycle have taken theirs
+  assign entry_unclaimed = entry_free_count_q - 7'(request_valid_q);
+  assign entry_spare_one = entry_unclaimed >= 7'd1;
+  assign entry_spare_two = entry_unclaimed >= 7'd2;
+
+  // LINE FREE LISTS
+  logic [7:0][31:0] line_free_q;
+  logic [7:0][4:0]  line_index_q;
+  logic [7:0]       line_candidate_valid_q;
+  logic [7:0][31:0] line_candidate;
+  logic [7:0][31:0] line_search;
+  logic [7:0]       line_available_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      line_candidate[lane] = line_candidate_valid_q[lane] ? 32'(1) << line_index_q[lane] : 32'd0;
+      line_search[lane]    = line_free_q[lane] & ~line_candidate[lane];
+      line_available_next[lane] = (request_lane_select[lane] || !line_candidate_valid_q[lane]) ? |line_search[lane] : 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_free_q            <= '1;
+      line_index_q           <= '0;
+      line_candidate_valid_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [31:0] found;
+        logic [31:0] taken;
+        logic [31:0] released;
+        found    = lowest_onehot64({32'd0, line_search[lane]})[31:0];
+        taken    = request_lane_select[lane] ? line_candidate[lane] : 32'd0;
+        released = (free_valid_q && free_lane_q == 3'(lane)) ? 32'(1) << free_line_q : 32'd0;
+        line_free_q[lane] <= (line_free_q[lane] & ~taken) | released;
+        if (request_lane_select[lane] || !line_candidate_valid_q[lane]) begin
+          line_index_q[lane]           <= onehot_index({32'd0, found})[4:0];
+          line_candidate_valid_q[lane] <= |line_search[lane];
+        end
+      end
+    end
+  end
+
+  // OUTSTANDING LINES
+  // The slot of every entry is kept so that a returned result can be counted
+  // against its key slot. Credits come back with lane_result_valid.
+  logic [63:0]     entry_slot_q;
+  logic [7:0]      result_slot;
+  logic [7:0][2:0] credit_q;
+  logic [7:0][2:0] credit_next;
+  logic [7:0][2:0] slot0_count_q;
+  logic [7:0][2:0] slot1_count_q;
+  logic [1:0]      slot_idle_q;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      result_slot[lane] = entry_slot_q[result_entry_q[lane]];
+      credit_next[lane] = credit_q[lane] + 3'(request_lane_select[lane]) - 3'(result_valid_q[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_slot_q  <= '0;
+      credit_q      <= '0;
+      slot0_count_q <= '0;
+      slot1_count_q <= '0;
+      slot_idle_q   <= '1;
+    end else begin
+      for (int entry = 0; entry < 64; entry++) begin
+        if (request_valid_q && entry_candidate[entry]) entry_slot_q[entry] <= request_slot_q;
+      end
+
+      for (int lane = 0; lane < 8; lane++) begin
+        credit_q[lane]      <= credit_next[lane];
+        slot0_count_q[lane] <= slot0_count_q[lane]
+                               + 3'(request_lane_select[lane] && !request_slot_q)
+                               - 3'(result_valid_q[lane] && !result_slot[lane]);
+        slot1_count_q[lane] <= slot1_count_q[lane]
+                               + 3'(request_lane_select[lane] && request_slot_q)
+                               - 3'(result_valid_q[lane] && result_slot[lane]);
+      end
+
+      slot_idle_q[0] <= ~|slot0_count_q;
+      slot_idle_q[1] <= ~|slot1_count_q;
+    end
+  end
+
+  assign slot_idle = slot_idle_q;
+
+  // LINE INTERVAL
+  logic [7:0][TIMER_WIDTH-1:0] interval_q;
+  logic [7:0]                  interval_elapsed;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      interval_elapsed[lane] = interval_q[lane] <= TIMER_WIDTH'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interval_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (request_lane_select[lane]) begin
+          interval_q[lane] <= TIMER_WIDTH'(LINE_INTERVAL - 2);
+        end else if (interval_q[lane] != '0) begin
+          interval_q[lane] <= interval_q[lane] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // READY
+  logic [7:0] ready_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      ready_next[lane] = lane_open_q[lane]
+                         && !commit_pending_q
+                         && !accept_lane[lane]
+                         && !request_lane_select[lane]
+                         && interval_elapsed[lane]
+                         && credit_next[lane] < 3'(CREDITS)
+                         && (accept ? entry_spare_two : entry_spare_one)
+                         && line_available_next[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready_q <= '0;
+    end else begin
+      req_ready_q <= ready_next;
+    end
+  end
+
+  // Plain AND so ready falls as soon as the raw reset is asserted
+  assign req_ready = req_ready_q & {8{core_rst_n}};
+
+  // ALLOCATION
+  assign allocate_valid = request_valid_q;
+  assign allocate_entry = entry_index_q;
+  assign allocate_id    = request_id_q;
+  assign allocate_lane  = request_lane_q;
+  assign allocate_line  = line_index_q[request_lane_q];
+  assign allocate_slot  = request_slot_q;
+
+  // FIRST DELIVERY STAGE
+  logic [7:0]  delivery_valid_q;
+  logic [33:0] delivery_addr_q;
+  logic        delivery_slot_q;
+  logic [5:0]  delivery_entry_q;
+  logic [4:0]  delivery_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivery_valid_q <= '0;
+      delivery_addr_q  <= '0;
+      delivery_slot_q  <= 1'b0;
+      delivery_entry_q <= '0;
+      delivery_line_q  <= '0;
+    end else begin
+      delivery_valid_q <= request_lane_select;
+      if (request_valid_q) begin
+        delivery_addr_q  <= request_addr_q;
+        delivery_slot_q  <= request_slot_q;
+        delivery_entry_q <= entry_index_q;
+        delivery_line_q  <= line_index_q[request_lane_q];
+      end
+    end
+  end
+
+  // SECOND DELIVERY STAGE
+  // Every lane gets this extra register, placed along the long wires to the
+  // far lanes, so all lanes see the same latency.
+  logic [7:0]       lane_valid_q;
+  logic [7:0][33:0] lane_addr_q;
+  logic [7:0]       lane_slot_q;
+  logic [7:0][5:0]  lane_entry_q;
+  logic [7:0][4:0]  lane_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid_q <= '0;
+      lane_addr_q  <= '0;
+      lane_slot_q  <= '0;
+      lane_entry_q <= '0;
+      lane_line_q  <= '0;
+    end else begin
+      lane_valid_q <= delivery_valid_q;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (delivery_valid_q[lane]) begin
+          lane_addr_q[lane]  <= delivery_addr_q;
+          lane_slot_q[lane]  <= delivery_slot_q;
+          lane_entry_q[lane] <= delivery_entry_q;
+          lane_line_q[lane]  <= delivery_line_q;
+        end
+      end
+    end
+  end
+
+  assign lane_req_valid = lane_valid_q;
+  assign lane_req_addr  = lane_addr_q;
+  assign lane_req_slot  = lane_slot_q;
+  assign lane_req_entry = lane_entry_q;
+  assign lane_req_line  = lane_line_q;
+
+endmodule
