@@ -1,0 +1,113 @@
+include = "signoff/ime_lane.limits.toml"
+design = "designs/ime_lane.json"
+
+[files]
+synth = "build/flow/ime_lane/results/asap7/ime_lane/base/1_2_yosys.v"
+odb = "build/flow/ime_lane/results/asap7/ime_lane/base/6_final.odb"
+gds = "build/flow/ime_lane/results/asap7/ime_lane/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ime_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ime_lane_shift.sdc"]
+
+# PORT BUDGETS
+# The receive pins carry the specification's window at the pin. The ports to
+# the top are the lane's share of one clk_core period between top registers
+# and the lane's own.
+[[timing.port]]
+name = "rx_dq*"
+modes = ["func"]
+input_ns = [0.3, 0.95]
+both_edges = true
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_sb*"
+modes = ["func"]
+input_ns = [0.3, 0.95]
+both_edges = true
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "key_load_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_open"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+load_ff = 4
+
+[[timing.port]]
+name = "lane_done_*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+load_ff = 4
+
+[[timing.port]]
+name = "lane_result_*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+load_ff = 4
+
+[[timing.port]]
+name = "bank_wr_*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_pointer_gray*", "*overflow_flag*", "*flush_reply*", "*u_rx_reset_sync*"]
+reason = "Gray write pointer, overflow flag, flush reply and receive reset state into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*read_pointer_gray*", "*flush_request*"]
+reason = "Gray read pointer and flush request into rx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_cdc_fifo*storage*"]
+reason = "a FIFO word is read only after the synchronized write pointer covers it"

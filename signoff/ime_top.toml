@@ -1,0 +1,52 @@
+include = "signoff/ime_top.limits.toml"
+design = "designs/ime_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/ime_top/results/asap7/ime_top/base/1_2_yosys.v"
+odb = "build/flow/ime_top/results/asap7/ime_top/base/6_final.odb"
+gds = "build/flow/ime_top/results/asap7/ime_top/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ime_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ime_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "ime_lane"
+lef = "build/flow/ime_lane/views/ime_lane.lef"
+gds = "build/flow/ime_lane/results/asap7/ime_lane/base/6_final.gds"
+lib = { slow = "build/flow/ime_lane/views/ime_lane_slow.lib", fast = "build/flow/ime_lane/views/ime_lane_fast.lib", typical = "build/flow/ime_lane/views/ime_lane_typical.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_level*", "*answer_level*", "*interrupt*", "*cfg_reset*"]
+reason = "register-port four-phase handshake, interrupt level and cfg reset between cfg_clk and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*key_shadow*", "*request_address*", "*request_data*", "*answer_data*"]
+reason = "held stable from before the request level rises until after the answer level is seen"
