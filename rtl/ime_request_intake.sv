@@ -206,15 +206,19 @@ module ime_request_intake #(
       line_candidate_valid_q <= '0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
+        logic [63:0] found_wide;
+        logic [5:0]  found_index;
         logic [31:0] found;
         logic [31:0] taken;
         logic [31:0] released;
-        found    = lowest_onehot64({32'd0, line_search[lane]})[31:0];
+        found_wide  = lowest_onehot64({32'd0, line_search[lane]});
+        found       = found_wide[31:0];
+        found_index = onehot_index({32'd0, found});
         taken    = request_lane_select[lane] ? line_candidate[lane] : 32'd0;
         released = (free_valid_q && free_lane_q == 3'(lane)) ? 32'(1) << free_line_q : 32'd0;
         line_free_q[lane] <= (line_free_q[lane] & ~taken) | released;
         if (request_lane_select[lane] || !line_candidate_valid_q[lane]) begin
-          line_index_q[lane]           <= onehot_index({32'd0, found})[4:0];
+          line_index_q[lane]           <= found_index[4:0];
           line_candidate_valid_q[lane] <= |line_search[lane];
         end
       end
