@@ -131,7 +131,9 @@ req_ready[N] is 1 only when all of these hold:
 - At least LINE_INTERVAL cycles have passed since the last acceptance for lane
   N. LINE_INTERVAL is 50 cycles with 16 S-boxes and 100 with 8.
 - A scoreboard entry and a line slot of lane N are free. An entry is held from
-  acceptance until the line's burst has been read out of the banks.
+  acceptance until the line's burst has been read out of the banks. The output
+  stage holds up to three read-out lines (12 beats) while axi_rready is low, so
+  up to 67 requests, and 35 of one lane, can be accepted and not yet returned.
 - No key commit is pending.
 
 req_ready[N] therefore falls in the cycle after every acceptance for lane N,
@@ -619,8 +621,10 @@ An access in the first cycle after each reset ends:
      - Outcome
    * - core_rst_n
      - req_ready is 0 and stays 0 until the lanes have drained, so a request
-       offered then waits. A register access is carried out normally and sees
-       the clk_core registers at their reset values.
+       offered then waits. A register access to a clk_core register waits
+       until 24 clk_core cycles after the release, so that an answer to an
+       access from before the reset is never repeated, and then sees the
+       clk_core registers at their reset values.
    * - cfg_rst_n
      - A register access waits without reg_ack until clk_core confirms that no
        commit is pending, and then completes normally. The shadow key is zero

@@ -969,7 +969,54 @@ reported against 26,000 and 15,000, and SBOX_COUNT is set to come nearest.
 Model checking
 ==============
 
-The results are added when the models have run.
+The AXI per-ID order and the scoreboard were model-checked in Murphi (rumur)
+before the scoreboard RTL was written. ``make model`` runs both models. A run
+that stops at the five-minute limit with the state space incomplete fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Model
+     - Size and content
+     - Result (rumur, 4 threads, commit 00b2094)
+   * - ``messages.m``
+     - 2 lanes, 2 IDs, 3 entries, 2 line slots and 2 contexts a lane.
+       Request, done, result (pass or fail), choice, beats, free, rx reset
+       drain and core reset. A message that a state does not expect is an
+       error. Bursts have 2 beats.
+     - No error, 3,807,406 states in 114 s
+   * - ``pipeline.m``
+     - The scoreboard and release pipeline cycle by cycle at 2 lanes, 2 IDs,
+       3 entries, with the entry table, per-ID links, free lists and output
+       stage. Bursts have 2 beats and the output holds 4.
+     - No error, 2,565,657 states in 127 s
+
+The models check ownership (an entry or line slot has one owner, and a result
+is recorded only against the entry that issued it), data (a burst carries its
+own line and its own result), per-ID order and deadlock. The pipeline model
+leaves out the lane and intake output registers, the delivery pipeline, the
+round-robin pointers, core reset, lane drain, failed results and liveness,
+which did not finish within the limit at this size. The message model covers
+reset, drain and failed results.
+
+What the models decided:
+
+- An entry and its line slot are freed only after choice, result and the
+  fourth bank read. Freeing at choice lets a late result be recorded against
+  the next owner (found by the message model with the ownership invariant).
+- An allocation that meets its predecessor in the choice register must see
+  the choice at once (a bypass). Without it the line never becomes eligible
+  (found by the pipeline model).
+- Results travel to the output stage in choice order, not looked up by entry
+  number, because an entry can be reused while its beats wait for axi_rready.
+- At a reduced size (2 entries, 1 lane) the liveness check found a successor
+  that was never released after its predecessor's entry was reused. That
+  trace is a directed case of the scoreboard unit bench.
+
+Each counterexample is a directed case of the scoreboard unit bench (late
+result with all 64 entries busy, allocation bypass at offsets 1 to 3, successor
+after reuse).
 
 
 RTL status

@@ -18,8 +18,9 @@ module ime_tb;
   localparam int CFG_RESET_CYCLES = 4;
 
   // A line frees its entry and line slot once its fourth beat has left the banks, while its beats
-  // may still wait for axi_rready. Two such lines are allowed on top of the 64 entries and 32 slots.
-  localparam int RELEASE_SLACK = 2;
+  // may still wait for axi_rready. The output stage holds three such lines (12 beats) on top of the
+  // 64 entries and 32 slots.
+  localparam int RELEASE_SLACK = 3;
 
   // A line whose tag arrived less than this many cycles before a lane abort may return either result
   localparam int ABORT_RACE_CYCLES = 40;
