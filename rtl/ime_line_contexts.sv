@@ -138,7 +138,10 @@ module ime_line_contexts #(
     end else begin
       if (request_valid) begin
         context_valid[allocate_pointer] <= 1'b1;
-        context_state[allocate_pointer] <= allocate_abort ? READY : WAITING;
+        if (allocate_abort)
+          context_state[allocate_pointer] <= READY;
+        else
+          context_state[allocate_pointer] <= WAITING;
         context_address[allocate_pointer] <= request_address;
         context_slot[allocate_pointer] <= request_slot;
         context_entry[allocate_pointer] <= request_entry;
