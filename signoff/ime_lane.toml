@@ -15,6 +15,12 @@ sdc = ["constraints/ime_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/ime_lane_shift.sdc"]
 
+# MACROS
+# The lane's bench is the top's, whose bank pairs hold the register files.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 # PORT BUDGETS
 # The receive pins carry the specification's window at the pin. The ports to
 # the top are the lane's share of one clk_core period between top registers
