@@ -66,7 +66,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=ordering +seed=3",
+      "+test=failures +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=key_commit +seed=6",
+      "+test=rx_reset +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=cfg_reset +seed=9",
+      "+test=all_resets +seed=10",
+      "+test=overflow +seed=11",
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

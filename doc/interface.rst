@@ -166,6 +166,13 @@ it returns for that lane are discarded until the lane reopens, and their
 requests complete with SLVERR. A controller that returns a line too early, or
 sends extra beats, can overflow the lane's FIFO, with the same result.
 
+A line that no request asked for cannot be told from a requested one, because
+the side-band carries no request identity. It is paired with the oldest
+outstanding request of its lane, each later line with the request before its
+own, so they fail their tags and complete with SLVERR (TAG_FAIL). The line left
+over is a framing error, which drains the lane. No plaintext leaves, but which
+STATUS bit is set depends on the timing.
+
 
 Lane inputs
 ===========

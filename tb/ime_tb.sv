@@ -2192,7 +2192,16 @@ module ime_tb;
     wait_idle();
     wait_lane_sent(lane);
     wait_cycles(40);
-    expect_register(REG_STATUS, 32'h0000_0004, 32'h0000_0004);
+
+    // The side-band carries no request identity, so the extra line pairs with the oldest request
+    // and shifts the rest: they fail their tags, and the line left over is a framing error that
+    // finds no line outstanding. Either status bit may show.
+    begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if ((status & 32'h0000_0005) == 32'h0)
+        fail($sformatf("STATUS %08h shows neither TAG_FAIL nor ABORT after an unrequested line", status));
+    end
     wait_reopen_after_quiet(lane);
     lane_suspect[lane] = 1'b0;
     for (int count = 0; count < 4; count++)
