@@ -1,5 +1,5 @@
 BENCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BENCH_BUILD ?= $(BENCH_ROOT)/build/h6/bench
+BENCH_BUILD ?= $(BENCH_ROOT)/build/bench
 BENCH_THREADS ?= 4
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -49,4 +49,4 @@ bench: $(BENCH_BUILD)/ime_tb
 	test $$failed -eq 0
 
 four_state:
-	FOUR_STATE_BUILD=$(BENCH_ROOT)/build/h6/four_state $(BENCH_ROOT)/tests/four_state/run.sh
+	FOUR_STATE_BUILD=$(BENCH_ROOT)/build/four_state $(BENCH_ROOT)/tests/four_state/run.sh

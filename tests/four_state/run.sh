@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${FOUR_STATE_BUILD:-$root/build/h6/four_state}
+build=${FOUR_STATE_BUILD:-$root/build/four_state}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 

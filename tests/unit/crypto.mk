@@ -1,5 +1,5 @@
 CRYPTO_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-CRYPTO_BUILD ?= $(CRYPTO_ROOT)/build/h1/unit
+CRYPTO_BUILD ?= $(CRYPTO_ROOT)/build/unit/crypto
 CRYPTO_THREADS ?= 4
 CRYPTO_RTL = $(CRYPTO_ROOT)/rtl
 CRYPTO_BENCH = $(CRYPTO_ROOT)/tests/unit

@@ -1,5 +1,5 @@
 LANE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-LANE_BUILD ?= $(LANE_ROOT)/build/h2
+LANE_BUILD ?= $(LANE_ROOT)/build/unit/lane
 LANE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 LANE_THREADS ?= 4
 

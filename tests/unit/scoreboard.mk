@@ -1,5 +1,5 @@
 SCOREBOARD_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-SCOREBOARD_BUILD ?= $(SCOREBOARD_ROOT)/build/h4
+SCOREBOARD_BUILD ?= $(SCOREBOARD_ROOT)/build/unit/scoreboard
 SCOREBOARD_THREADS ?= 4
 
 SCOREBOARD_RTL = \

@@ -1,5 +1,5 @@
 TOP_UNITS_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_UNITS_BUILD ?= $(TOP_UNITS_ROOT)/build/h3
+TOP_UNITS_BUILD ?= $(TOP_UNITS_ROOT)/build/unit/top_units
 TOP_UNITS_THREADS ?= 4
 TOP_UNITS_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TOP_UNITS_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,0 +1,30 @@
+# The flow reads a copy of this file from its results folder.
+set constraints $::env(PROJECT_ROOT)/constraints
+
+source $constraints/ime_top_common.sdc
+source $constraints/ime_top_functional.sdc
+source $constraints/ime_top_scan.sdc
+
+# CROSSINGS
+# The scan swap rebuilds every flop after this file is read, which drops
+# exceptions on flop pins, so the flow bounds cfg_clk and clk_core against
+# each other as a whole. Every path between them is a synchronizer input,
+# held data or a scan link, and sign-off reads them one by one.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks cfg_clk]
+
+# MODE SELECT
+# test_mode and scan_en stay free here, so that placement and repair see the
+# functional and the shift paths together. The clock muxes never pass both
+# clocks at once.
+set_clock_groups -logically_exclusive \
+  -group {clk_core cfg_clk rx0_clk rx1_clk rx2_clk rx3_clk rx4_clk rx5_clk rx6_clk rx7_clk} \
+  -group scan_clk
+
+set_input_delay {*}$scan_arrival -max 2000 [get_ports scan_en]
+set_input_delay {*}$scan_arrival -min 0 [get_ports scan_en]
+
+# test_mode only changes while the resets are asserted.
+set_false_path -from [get_ports test_mode]

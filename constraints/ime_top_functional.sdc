@@ -1,0 +1,62 @@
+# CLK_CORE
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# CFG_CLK
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# RX0_CLK TO RX7_CLK
+# Each lane's data is valid 300 ps either side of each forwarded edge at the
+# pins, so both edges are budgeted against the clock at the pin.
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name rx${lane}_clk -period 2500 [get_ports rx${lane}_clk]
+  set_clock_uncertainty -setup 50 [get_clocks rx${lane}_clk]
+  set_clock_uncertainty -hold 8 [get_clocks rx${lane}_clk]
+
+  set receive_data [get_ports "rx${lane}_dq[*] rx${lane}_sb[*]"]
+  set_input_delay -clock rx${lane}_clk -max 950 $receive_data
+  set_input_delay -clock rx${lane}_clk -min 300 $receive_data
+  set_input_delay -clock rx${lane}_clk -clock_fall -max 950 -add_delay $receive_data
+  set_input_delay -clock rx${lane}_clk -clock_fall -min 300 -add_delay $receive_data
+}
+
+# REQUEST BUS AND AXI
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+
+set core_inputs [get_ports {req_valid req_lane[*] req_addr[*] req_id[*] req_slot axi_rready}]
+set_input_delay {*}$core_arrival -max 450 $core_inputs
+set_input_delay {*}$core_arrival -min 0 $core_inputs
+
+set core_outputs [get_ports {req_ready[*] axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
+set_output_delay {*}$core_arrival -max 400 $core_outputs
+set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# REGISTER PORT AND INTERRUPT
+set cfg_arrival [at_mean_arrival cfg_clk]
+
+set cfg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$cfg_arrival -max 5000 $cfg_inputs
+set_input_delay {*}$cfg_arrival -min 0 $cfg_inputs
+
+set cfg_outputs [get_ports {reg_ack reg_rdata[*] irq}]
+set_output_delay {*}$cfg_arrival -max 4500 $cfg_outputs
+set_output_delay {*}$cfg_arrival -min 0 $cfg_outputs
+
+# RESETS
+# The resets are asserted asynchronously. At this level they reach the reset
+# synchronizers, the gates that drop req_ready, axi_rvalid and reg_ack, and
+# the lanes' reset pins, so they get a bound instead of a clocked budget and
+# no hold check.
+set reset_ports [get_ports {core_rst_n cfg_rst_n rx*_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# req_ready, axi_rvalid and reg_ack drop as their reset is asserted, through a
+# gate on the raw reset. A bound to these ports would also take off their
+# clocked output budgets, so the assertion path is left to the gate placed at
+# the port.
+set_false_path -from $reset_ports -to [get_ports {req_ready[*] axi_rvalid reg_ack}]

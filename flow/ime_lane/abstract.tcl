@@ -1,0 +1,23 @@
+# ONE CORNER
+# Each view is written in a session of its own: with several corners loaded,
+# write_timing_model gives every view the slow clock-to-output.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavour [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${flavour}_nldm_2*.lib*]] {
+  read_liberty $library
+}
+
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set ::clock_tree_built [regexp {^[4-6]_} $::env(VIEW_SOURCE)]
+read_sdc $::env(PROJECT_ROOT)/constraints/ime_lane_flow.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# VIEWS
+# The views come from the flow constraints, which time clk_core, rx_clk and
+# scan_clk together, so that one view serves both modes of the top.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ime_lane_$::env(VIEW_CORNER) $::env(VIEW_DIR)/ime_lane_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ime_lane.lef
+}

@@ -1,0 +1,59 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = ime_top
+export DESIGN_NICKNAME = ime_top
+
+LEVEL_DIR  = $(PROJECT_ROOT)/flow/ime_top
+COMMON_DIR = $(PROJECT_ROOT)/flow/common
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ime_lane/views
+BANK_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+# The lanes are hard macros here, so their RTL stays out.
+export VERILOG_FILES          = $(shell $(PYTHON_EXE) $(COMMON_DIR)/rtl_files.py ime_top --exclude ime_lane)
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/ime_top_flow.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock adder map (FAx1, HAxp5) is slow at 1 GHz at the slow corner.
+export ADDER_MAP_FILE =
+
+# The first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# MACROS
+# Until the lane is routed, its views come from its placed or clock tree database.
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/ime_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/ime_lane_slow.lib $(BANK_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# TIMING CORNERS
+# The register file has a typical view only, which serves both corners. The
+# timer skips a library name that it has read already, so the fast corner
+# reads a run-time copy under another name.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/ime_lane_slow.lib $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ime_lane_fast.lib $(WORK_HOME)/fakeregfile_128x64_fast.lib
+
+# FLOORPLAN
+-include $(WORK_HOME)/outline.mk
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.50
+export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(LEVEL_DIR)/keep_out_cells.tcl
+
+# CLOCK TREE
+export HOLD_SLACK_MARGIN      = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl

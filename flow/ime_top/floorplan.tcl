@@ -1,0 +1,1 @@
+source $::env(PROJECT_ROOT)/flow/common/scan_swap.tcl

@@ -1,0 +1,23 @@
+# RECEIVE PORT BUFFERS
+# The receive pins feed the lanes' own pins 2 um above them, and a port
+# buffer could only sit in a channel beside the lane, tens of um away. The
+# buffers that buffer_ports put on these pins are taken out again, and the
+# lane's own input buffers serve instead.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx\d_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend port_buffers [$inst getName]
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+utl::info FLW 905 "Receive pins: [llength $port_buffers] port buffers removed."
