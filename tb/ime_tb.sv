@@ -1527,6 +1527,17 @@ module ime_tb;
       end
     wait_idle();
 
+    // every ID, its second line ready long before its first
+    for (int id = 0; id < IDS; id++) begin
+      line = offer_line(id % 4, 6'(id), 1'($urandom));
+      line.delay = delay_scale * FIRST_BEAT_MAX;
+      wait_accepted(line);
+      line = offer_line(4 + id % 4, 6'(id), 1'($urandom));
+      line.delay = delay_scale * FIRST_BEAT_MIN;
+      wait_accepted(line);
+    end
+    wait_idle();
+
     // the same line address twice, same and different IDs, lanes and slots
     for (int round = 0; round < 4; round++) begin
       address = random_address();
