@@ -3,8 +3,12 @@
 set constraints [expr {[info exists ::env(PROJECT_ROOT)] ? "$::env(PROJECT_ROOT)/constraints" : "constraints"}]
 
 # MODE
+# Functional mode: the clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low outside test mode, behind the clock muxes.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $constraints/ime_lane_common.sdc
 source $constraints/ime_lane_functional.sdc
@@ -17,7 +21,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival 0 [get_ports {scan_out[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# The scan inputs are selected only with scan_en high. The chains pass from
-# one clock domain to another, so their links would otherwise be timed as
-# crossings.
-set_false_path -to [get_pins -hierarchical */SI]
+# The scan inputs are selected only with scan_en high, and the chains pass
+# from one clock domain to another. Their links get the crossings' bound and no
+# hold check. A netlist from before the scan swap has no such pins.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+  set_max_delay 800 -ignore_clock_latency -to $scan_data_pins
+  set_false_path -hold -to $scan_data_pins
+}

@@ -3,8 +3,12 @@
 set constraints [expr {[info exists ::env(PROJECT_ROOT)] ? "$::env(PROJECT_ROOT)/constraints" : "constraints"}]
 
 # MODE
+# Shift mode: the clock muxes pass scan_clk to every register.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The receive clocks are held low while the tester shifts.
+set_case_analysis 0 [get_ports {rx_clk}]
 
 source $constraints/ime_lane_common.sdc
 source $constraints/ime_lane_scan.sdc

@@ -78,6 +78,11 @@ chain c (c = 0 or 1), and chains 16 to 19 belong to the top. No key, keystream
 or plaintext appears on scan_out. The rx clocks and resets are listed with the
 lane inputs.
 
+scan_out is valid only in shift mode. In func mode it follows the last register
+of its chain and must not be sampled, and scan_in and scan_clk must be held low.
+The functional constraints rely on this: they keep only the hold check on
+scan_out and hold scan_in and scan_clk at 0.
+
 
 Request bus
 ===========

@@ -965,6 +965,68 @@ to the rx paths. The cell ceilings are twice the estimates because synthesis
 settings alone can move a count by half. The first synthesis's counts are
 reported against 26,000 and 15,000, and SBOX_COUNT is set to come nearest.
 
+Trial synthesis
+---------------
+
+The first synthesis of the full RTL (flow synthesis at the slow corner with
+LVT and RVT cells, hierarchy kept, commit a23ce1d) gives these counts. They
+replace the estimates above as the planned sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Note
+   * - lane: counter engine with its 20 S-boxes
+     - 12,814
+     - 395 cells an S-box
+   * - lane: keystream store
+     - 7,148
+     - 2,304 flops behind 20 clock gates
+   * - lane: hash
+     - 6,047
+     -
+   * - lane: CDC FIFO
+     - 3,380
+     -
+   * - lane: key copies
+     - 2,314
+     - non-scan
+   * - lane: decrypt and tag check, line contexts, control, capture
+     - 3,445
+     -
+   * - **lane total**
+     - **35,148**
+     - 26,000 planned, 52,000 locked ceiling
+   * - top: release path
+     - 17,065
+     - 12 beats of output storage
+   * - top: scoreboard
+     - 16,328
+     -
+   * - top: request intake
+     - 8,301
+     -
+   * - top: 8 bank pairs
+     - 7,672
+     - 16 macros included
+   * - top: register port and core registers
+     - 2,592
+     -
+   * - **top own logic**
+     - **52,017**
+     - 15,000 planned, 30,000 locked ceiling
+
+SBOX_COUNT stays at 16. With 8 S-boxes the engine synthesizes about 2,000
+cells smaller (unit synthesis, 10,956 against 8,985 cells), so the lane would
+come to about 33,000 cells. That is nearer to the plan, but still 27% over it,
+at half the line rate. The choice is open until the lane's area is reduced.
+The top's own logic exceeds its locked ceiling (the size check allows 1.5
+times 30,000 cells), so the release path's output storage, the scoreboard's
+choice logic and the intake's free lists must shrink. This is an open item.
+
 
 Model checking
 ==============

@@ -89,6 +89,23 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 load_ff = 4
 
+# PORTS WITHOUT A BUDGET OF THEIR OWN
+# Clocks, resets and the test controls come through the same drivers as the
+# data ports; in shift mode the tester drives and samples every port.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -27,6 +27,23 @@ lef = "build/flow/ime_lane/views/ime_lane.lef"
 gds = "build/flow/ime_lane/results/asap7/ime_lane/base/6_final.gds"
 lib = { slow = "build/flow/ime_lane/views/ime_lane_slow.lib", fast = "build/flow/ime_lane/views/ime_lane_fast.lib", typical = "build/flow/ime_lane/views/ime_lane_typical.lib" }
 
+# PORTS WITHOUT A BUDGET OF THEIR OWN
+# Clocks, resets and the test controls come through the same drivers as the
+# data ports; in shift mode the tester drives and samples every port.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -50,3 +50,7 @@ foreach region [$block getRegions] {
     utl::info FLW 903 "Region [$region getName]: $joined new cells joined [$group getName]."
   }
 }
+
+# SUPPLIES
+# Repair has added buffers since the grid was built: join their supply pins.
+global_connect

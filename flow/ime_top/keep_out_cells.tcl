@@ -65,3 +65,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 utl::info FLW 904 "Keep-out: $moved cells moved out before detailed placement."
+
+# SUPPLIES
+# Repair has added buffers since the grid was built: join their supply pins.
+global_connect
