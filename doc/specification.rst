@@ -1023,9 +1023,11 @@ SBOX_COUNT stays at 16. With 8 S-boxes the engine synthesizes about 2,000
 cells smaller (unit synthesis, 10,956 against 8,985 cells), so the lane would
 come to about 33,000 cells. That is nearer to the plan, but still 27% over it,
 at half the line rate. The choice is open until the lane's area is reduced.
-The top's own logic exceeds its locked ceiling (the size check allows 1.5
-times 30,000 cells), so the release path's output storage, the scoreboard's
-choice logic and the intake's free lists must shrink. This is an open item.
+The top's own logic is 3.5 times its estimate. The size check counts 43,136
+logic cells without buffers and ties, under the 45,000 that it allows (1.5
+times the 30,000 ceiling), so it passes with little margin. The release
+path's output storage, the scoreboard's choice logic and the intake's free
+lists are the places to shrink it.
 
 
 Model checking
