@@ -139,7 +139,8 @@ names what is to show the fix, and the results are recorded with the runs.
      - An entry and its line slot are freed only when the line has been
        chosen, its result has arrived and its fourth beat has been read.
      - ``random`` run (all 64 entries full, tampered lines among them),
-       ``failures`` run, ``messages.m``, ``pipeline.m``
+       ``failures`` run, ``messages.m``, ``pipeline.m``, scoreboard unit
+       bench (late result with all 64 entries busy)
    * - SR-2
      - Horner's rule as first written left c_7 unmultiplied. Flipping one bit
        of c_7 and the same bit of the tag passed the check.
@@ -185,4 +186,6 @@ names what is to show the fix, and the results are recorded with the runs.
      - moderate
      - The bank wrapper forces the read data to zero while test_mode is 1,
        ahead of the scannable read registers.
-     - scan shift simulation (planned), with lines parked in the banks
+     - bank pair unit bench (read data zero while test_mode is 1); the scan
+       capture test with lines parked in the banks needs the stitched
+       netlist and is planned
