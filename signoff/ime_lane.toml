@@ -127,7 +127,7 @@ reason = "Gray write pointer, overflow flag, flush reply and receive reset state
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*read_pointer_gray*", "*flush_request*"]
+from = ["*read_pointer_gray*", "*flush_req*"]
 reason = "Gray read pointer and flush request into rx_clk"
 
 [[crossing]]

@@ -53,6 +53,12 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+to = ["*u_core_registers*u_cfg_reset_sync*"]
+reason = "the cfg reset is seen in clk_core, where it aborts a commit not yet applied"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
@@ -60,10 +66,10 @@ reason = "asynchronous resets, asserted at once and released through their own s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*request_level*", "*answer_level*", "*interrupt*", "*cfg_reset*"]
-reason = "register-port four-phase handshake, interrupt level and cfg reset between cfg_clk and clk_core"
+from = ["*core_request*", "*core_acknowledge*", "*core_ready*", "*core_irq*"]
+reason = "register-port four-phase handshake and interrupt level between cfg_clk and clk_core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*key_shadow*", "*request_address*", "*request_data*", "*answer_data*"]
+from = ["*key_shadow*", "*core_address*", "*core_write_data*", "*core_read_data*"]
 reason = "held stable from before the request level rises until after the answer level is seen"
