@@ -41,6 +41,8 @@ step lane_placed_check sh scripts/check_placed.sh ime_lane "$lane_results/3_plac
 step lane_early signoff run signoff/ime_lane.toml --early "$lane_results/3_place.odb" --out "$out/signoff_lane_early"
 
 # TOP SYNTHESIS
+# The top reads the lane's timing views, written here from its placement.
+step lane_views make lane-abstract NUM_CORES=8
 step top_synth make top-synth NUM_CORES=8
 step top_early signoff run signoff/ime_top.toml --early "$top_results/1_2_yosys.v" --out "$out/signoff_top_early"
 
