@@ -142,7 +142,7 @@ begin
   reset_state();
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function outstanding(i: id_t): rank_t;
 var

@@ -214,7 +214,7 @@ begin
   skid_valid := false;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function done_hit(e: entry_t): boolean;
 begin

@@ -500,7 +500,7 @@ module ime_scoreboard_tb;
     end
   end
 
-  // SCENARIO HELPERS
+  // SCENARIO TASKS
   function automatic plan_t quick_plan(input int id, input int lane);
     plan_t plan;
     plan.id          = id;
