@@ -1144,7 +1144,17 @@ compared a cycle ahead, which gives exactly the old terms, and the credit
 room is compared a cycle ahead without the result of the same cycle, so a
 returned credit opens its lane one cycle later than before.
 
-The RTL is frozen again at commit b8fd8bf. On it the top-level bench passes
+A fourth change followed from the placement of b8fd8bf, where the intake's
+first delivery stage stood beside the claim register at the east edge and
+reached the lane registers of lanes 0 and 1, 1.15 mm away, in one cycle. The
+delivery now passes a relay register for each half of the lane row (lanes 0
+to 3 and lanes 4 to 7), which loads only for its own lanes. The west relay is
+held at the centre of the row during global placement. A request reaches
+lane_req_valid at its lane one cycle later than before, five edges after
+acceptance and three after its allocation, within the 8-cycle delivery
+budget, and the same for every lane.
+
+The RTL was frozen again at commit b8fd8bf. On it the top-level bench passes
 all 12 runs (release latency 18 cycles, line cycles 50), and the sign-off
 tool's bench, coverage and mutants checks pass in the top's full sign-off
 run (sign-off record). The mutant that survived the first of these changes

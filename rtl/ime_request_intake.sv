@@ -424,9 +424,53 @@ module ime_request_intake #(
     end
   end
 
-  // SECOND DELIVERY STAGE
-  // Every lane gets this extra register, placed along the long wires to the
-  // far lanes, so all lanes see the same latency.
+  // DELIVERY RELAY
+  // The first delivery stage stands beside the claim register at the east
+  // edge, 1.2 mm from lane 0. Each half of the lane row gets a relay that
+  // loads only for its own four lanes, so the west relay can stand at the
+  // centre of the row and no wire spans the row in one cycle. The two relays
+  // load under different enables and are kept apart by synthesis.
+  logic [7:0]       relay_valid;
+  logic [1:0][33:0] half_addr;
+  logic [1:0]       half_slot;
+  logic [1:0][5:0]  half_entry;
+  logic [1:0][4:0]  half_line;
+
+  for (genvar half = 0; half < 2; half++) begin : g_relay
+    logic [3:0]  relay_valid_q;
+    logic [33:0] relay_addr_q;
+    logic        relay_slot_q;
+    logic [5:0]  relay_entry_q;
+    logic [4:0]  relay_line_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        relay_valid_q <= '0;
+        relay_addr_q  <= '0;
+        relay_slot_q  <= 1'b0;
+        relay_entry_q <= '0;
+        relay_line_q  <= '0;
+      end else begin
+        relay_valid_q <= delivery_valid_q[4*half +: 4];
+        if (|delivery_valid_q[4*half +: 4]) begin
+          relay_addr_q  <= delivery_addr_q;
+          relay_slot_q  <= delivery_slot_q;
+          relay_entry_q <= delivery_entry_q;
+          relay_line_q  <= delivery_line_q;
+        end
+      end
+    end
+
+    assign relay_valid[4*half +: 4] = relay_valid_q;
+    assign half_addr[half]  = relay_addr_q;
+    assign half_slot[half]  = relay_slot_q;
+    assign half_entry[half] = relay_entry_q;
+    assign half_line[half]  = relay_line_q;
+  end
+
+  // LANE DELIVERY STAGE
+  // Every lane gets this register next to its pins, from the relay of its
+  // half, so all lanes see the same latency.
   logic [7:0]       lane_valid_q;
   logic [7:0][33:0] lane_addr_q;
   logic [7:0]       lane_slot_q;
@@ -441,13 +485,13 @@ module ime_request_intake #(
       lane_entry_q <= '0;
       lane_line_q  <= '0;
     end else begin
-      lane_valid_q <= delivery_valid_q;
+      lane_valid_q <= relay_valid;
       for (int lane = 0; lane < 8; lane++) begin
-        if (delivery_valid_q[lane]) begin
-          lane_addr_q[lane]  <= delivery_addr_q;
-          lane_slot_q[lane]  <= delivery_slot_q;
-          lane_entry_q[lane] <= delivery_entry_q;
-          lane_line_q[lane]  <= delivery_line_q;
+        if (relay_valid[lane]) begin
+          lane_addr_q[lane]  <= half_addr[lane / 4];
+          lane_slot_q[lane]  <= half_slot[lane / 4];
+          lane_entry_q[lane] <= half_entry[lane / 4];
+          lane_line_q[lane]  <= half_line[lane / 4];
         end
       end
     end

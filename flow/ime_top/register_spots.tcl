@@ -90,6 +90,18 @@ set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 move_to_spot $block key_relay $relay_members [expr {$centre - $relay_columns * $micron / 2}] \
   [expr {[$core yMin] + 52 * $micron}] $relay_columns
 
+# The west delivery relay halves the 1.2 mm from the delivery stage at the
+# east edge to lanes 0 to 3: it stands beside the key relay, left of it. The
+# east relay is left to the placer, since its whole span is under 0.7 mm.
+set west_relay_members [spot_members $block {u_request_intake/g_relay*0*.relay_*}]
+if {[llength $west_relay_members] < 50} {
+  utl::error FLW 908 "West delivery relay: [llength $west_relay_members] cells found, 50 registers expected."
+}
+set west_relay_columns 16
+move_to_spot $block west_relay $west_relay_members \
+  [expr {$centre - ($relay_columns / 2 + 4 + $west_relay_columns) * $micron}] \
+  [expr {[$core yMin] + 52 * $micron}] $west_relay_columns
+
 # The request register and req_ready sit at the east edge, right behind the
 # request pins, whose budget leaves little time for wire. The claim register
 # behind them is left to the placer, next to the free lists.

@@ -9,6 +9,8 @@ module ime_request_intake_tb;
   localparam int LINES = 32;
   localparam int HISTORY = 8;
   localparam int READY_AFTER_OPEN = 3;    // edges from lane_open to req_ready, relay and input register
+  localparam int ALLOCATE_AFTER_ACCEPT = 2;
+  localparam int DELIVER_AFTER_ALLOCATE = 3;    // delivery stage, half relay, lane register
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -78,11 +80,19 @@ module ime_request_intake_tb;
 
   typedef struct {
     longint      edge_number;
+    longint      accept_edge;
     logic [33:0] addr;
     logic        slot;
     logic [5:0]  entry;
     logic [4:0]  line;
   } delivery_t;
+
+  typedef struct packed {
+    logic [33:0] addr;
+    logic        slot;
+    logic [5:0]  entry;
+    logic [4:0]  line;
+  } request_fields_t;
 
   typedef struct {
     longint     due;
@@ -124,6 +134,16 @@ module ime_request_intake_tb;
   logic [7:0]  room_now;
   longint      ready_expected = 0;
   longint      ready_expected_reopened = 0;
+  longint      half_delivered [2];
+  longint      lane_deliveries [8];
+  longint      cross_half_next = 0;        // delivery one edge after one to the other half
+  longint      cross_half_gap = 0;         // delivery two edges after one to the other half
+  request_fields_t relay_now [2];
+  request_fields_t relay_before [2];
+  bit          relay_changed [2];
+  longint      relay_loads [2];
+  request_fields_t lane_fields_before [8];
+  bit          lane_fields_known = 1'b0;
 
   // Traffic and return controls for the directed phases
   bit     traffic = 1'b0;
@@ -141,6 +161,8 @@ module ime_request_intake_tb;
   int     free_group_period = 0;
   bit     hold_valid = 1'b0;
   logic [2:0] hold_lane = '0;
+  bit     alternate_halves = 1'b0;
+  logic   last_half = 1'b0;
 
   task automatic clear_model();
     for (int entry = 0; entry < ENTRIES; entry++) entry_busy[entry] = 1'b0;
@@ -151,6 +173,12 @@ module ime_request_intake_tb;
       delivery_queue[lane].delete();
       result_queue[lane].delete();
     end
+    for (int half = 0; half < 2; half++) begin
+      half_delivered[half] = -1000;
+      relay_before[half] = '0;
+      relay_changed[half] = 1'b0;
+    end
+    lane_fields_known = 1'b0;
     for (int slot = 0; slot < 2; slot++) begin
       accept_total[slot] = 0;
       result_total[slot] = 0;
@@ -257,7 +285,7 @@ module ime_request_intake_tb;
           acceptance_t accepted;
           delivery_t expected;
           accepted = acceptance_queue.pop_front();
-          check(accepted.edge_number == edge_number - 2,
+          check(accepted.edge_number == edge_number - ALLOCATE_AFTER_ACCEPT,
                 $sformatf("allocation %0d edges after its acceptance", edge_number - accepted.edge_number));
           check(allocate_lane == accepted.lane && allocate_id == accepted.id && allocate_slot == accepted.slot,
                 "allocation fields differ from the request");
@@ -267,7 +295,8 @@ module ime_request_intake_tb;
           entry_busy[allocate_entry] = 1'b1;
           line_busy[allocate_lane][allocate_line] = 1'b1;
           busy_entries++;
-          expected.edge_number = edge_number + 2;
+          expected.edge_number = edge_number + DELIVER_AFTER_ALLOCATE;
+          expected.accept_edge = accepted.edge_number;
           expected.addr = accepted.addr;
           expected.slot = accepted.slot;
           expected.entry = allocate_entry;
@@ -276,11 +305,12 @@ module ime_request_intake_tb;
         end
       end
       if (acceptance_queue.size() != 0) begin
-        check(acceptance_queue[0].edge_number >= edge_number - 2, "acceptance without an allocation");
-        if (acceptance_queue[0].edge_number < edge_number - 2) void'(acceptance_queue.pop_front());
+        check(acceptance_queue[0].edge_number >= edge_number - ALLOCATE_AFTER_ACCEPT, "acceptance without an allocation");
+        if (acceptance_queue[0].edge_number < edge_number - ALLOCATE_AFTER_ACCEPT) void'(acceptance_queue.pop_front());
       end
 
-      // Delivery to the lanes two edges after the allocation
+      // Delivery to the lanes three edges after the allocation, five after
+      // the acceptance, through the relay of the lane's half
       for (int lane = 0; lane < 8; lane++) begin
         if (lane_req_valid[lane]) begin
           if (delivery_queue[lane].size() == 0) begin
@@ -290,7 +320,12 @@ module ime_request_intake_tb;
             result_t pending;
             longint due;
             expected = delivery_queue[lane].pop_front();
-            check(expected.edge_number == edge_number, $sformatf("lane %0d delivery latency differs", lane));
+            lane_deliveries[lane]++;
+            check(expected.edge_number == edge_number,
+                  $sformatf("lane %0d delivered %0d edges after its allocation", lane,
+                            edge_number - expected.edge_number + DELIVER_AFTER_ALLOCATE));
+            check(edge_number - expected.accept_edge == ALLOCATE_AFTER_ACCEPT + DELIVER_AFTER_ALLOCATE,
+                  $sformatf("lane %0d delivered %0d edges after its acceptance", lane, edge_number - expected.accept_edge));
             check(lane_req_addr[lane] == expected.addr && lane_req_slot[lane] == expected.slot
                   && lane_req_entry[lane] == expected.entry && lane_req_line[lane] == expected.line,
                   $sformatf("lane %0d delivery fields differ", lane));
@@ -309,6 +344,44 @@ module ime_request_intake_tb;
           check(1'b0, $sformatf("lane %0d delivery missing", lane));
           void'(delivery_queue[lane].pop_front());
         end
+      end
+
+      // Deliveries to one half right after one to the other
+      for (int half = 0; half < 2; half++) begin
+        if (lane_req_valid[4*half +: 4] != '0) begin
+          if (edge_number - half_delivered[1 - half] == 1) cross_half_next++;
+          if (edge_number - half_delivered[1 - half] == 2) cross_half_gap++;
+          half_delivered[half] = edge_number;
+        end
+      end
+
+      // Request fields at a lane change only with its lane_req_valid
+      for (int lane = 0; lane < 8; lane++) begin
+        request_fields_t fields;
+        fields = {lane_req_addr[lane], lane_req_slot[lane], lane_req_entry[lane], lane_req_line[lane]};
+        if (lane_fields_known && !lane_req_valid[lane]) begin
+          check(fields == lane_fields_before[lane], $sformatf("lane %0d request fields changed without lane_req_valid", lane));
+        end
+        lane_fields_before[lane] = fields;
+      end
+      lane_fields_known = 1'b1;
+
+      // Relay hold. A relay loads only for its own half, so a change in its
+      // contents must show up as a delivery to that half at the next edge.
+      // This looks inside the design because a relay that also loads for the
+      // other half gives the same values at every port.
+      relay_now[0] = {dut.g_relay[0].relay_addr_q, dut.g_relay[0].relay_slot_q,
+                      dut.g_relay[0].relay_entry_q, dut.g_relay[0].relay_line_q};
+      relay_now[1] = {dut.g_relay[1].relay_addr_q, dut.g_relay[1].relay_slot_q,
+                      dut.g_relay[1].relay_entry_q, dut.g_relay[1].relay_line_q};
+      for (int half = 0; half < 2; half++) begin
+        if (relay_changed[half]) begin
+          check(lane_req_valid[4*half +: 4] != '0,
+                $sformatf("relay of lanes %0d to %0d loaded without a delivery to them", 4 * half, 4 * half + 3));
+        end
+        relay_changed[half] = relay_now[half] != relay_before[half];
+        if (relay_changed[half]) relay_loads[half]++;
+        relay_before[half] = relay_now[half];
       end
 
       // Results from the lanes
@@ -387,6 +460,7 @@ module ime_request_intake_tb;
       for (int step = 0; step < 8; step++) begin
         logic [2:0] next;
         next = burst ? 3'(step) : lane + 3'(step);
+        if (alternate_halves) next = {step < 4 ? !last_half : last_half, 2'(lane) + 2'(step)};
         if (!found && allowed[next]) begin
           lane = next;
           found = 1'b1;
@@ -394,6 +468,7 @@ module ime_request_intake_tb;
       end
       random_addr = {$urandom, $urandom};
       if (found || (invalid_traffic && $urandom_range(3) == 0)) begin
+        last_half <= lane[2];
         req_valid <= 1'b1;
         req_lane <= lane;
         req_addr <= random_addr[33:0];
@@ -548,6 +623,27 @@ module ime_request_intake_tb;
     free_delay_max = 30;
     drain();
 
+    // Requests alternate between the halves of the lane row. With every lane
+    // ready, eight go out on consecutive edges and each of the last seven is
+    // delivered one edge after one to the other half.
+    mark = cross_half_next;
+    alternate_halves = 1'b1;
+    traffic_lanes = '1;
+    traffic = 1'b1;
+    wait_edges(12);
+    traffic = 1'b0;
+    wait_edges(10);
+    check(cross_half_next - mark == 7,
+          $sformatf("%0d of 7 deliveries one edge after one to the other half", cross_half_next - mark));
+    traffic = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      result_delay_max = 5 + 20 * phase;
+      wait_edges(1000);
+    end
+    alternate_halves = 1'b0;
+    result_delay_max = 40;
+    drain();
+
     // Every entry allocated while frees are held. The last two go to
     // requests on different lanes in consecutive cycles.
     hold_all_frees = 1'b1;
@@ -660,6 +756,16 @@ module ime_request_intake_tb;
     $display("edges with ready expected: %0d, of them just after a lane opened: %0d",
              ready_expected, ready_expected_reopened);
     check(ready_expected_reopened > 0, "no lane opened with room for a request");
+    $display("deliveries per lane: %0d %0d %0d %0d %0d %0d %0d %0d; one edge after the other half: %0d, two edges: %0d",
+             lane_deliveries[0], lane_deliveries[1], lane_deliveries[2], lane_deliveries[3],
+             lane_deliveries[4], lane_deliveries[5], lane_deliveries[6], lane_deliveries[7],
+             cross_half_next, cross_half_gap);
+    for (int lane = 0; lane < 8; lane++) begin
+      check(lane_deliveries[lane] > 100, $sformatf("only %0d deliveries to lane %0d", lane_deliveries[lane], lane));
+    end
+    $display("relay loads seen, lanes 0 to 3: %0d, lanes 4 to 7: %0d", relay_loads[0], relay_loads[1]);
+    check(cross_half_next > 100 && cross_half_gap > 100, "too few deliveries close to one to the other half");
+    check(relay_loads[0] > 100 && relay_loads[1] > 100, "too few relay loads seen");
     check(acceptances > 500, $sformatf("only %0d acceptances", acceptances));
     $display("acceptances %0d, checks passed %0d, failed %0d", acceptances, checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0) $display("BENCH PASS");
