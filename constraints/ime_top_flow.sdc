@@ -28,3 +28,16 @@ set_input_delay {*}$scan_arrival -min 0 [get_ports scan_en]
 
 # test_mode only changes while the resets are asserted.
 set_false_path -from [get_ports test_mode]
+
+# RESET BYPASS
+# With test_mode free, the reset ports also reach every register through the
+# reset synchronizers' scan bypass, under the reset bound of 800 ps. Sign-off
+# times that path only in shift mode, against scan_clk, so setup repair here
+# leaves it alone. The synchronizers keep their plain flops through the scan
+# swap, so these pins survive it.
+set reset_bypass [get_pins -of_objects [get_cells {u_core_reset_sync/* u_cfg_reset_sync/*}] \
+  -filter "direction == output"]
+if {[llength $reset_bypass] < 6} {
+  error "reset bypass: [llength $reset_bypass] synchronizer pins found, 6 or more expected"
+}
+set_false_path -setup -from $reset_ports -through $reset_bypass

@@ -170,3 +170,123 @@ Bench run time
 ``make -f tests/bench.mk bench BENCH_THREADS=3`` on the work tree on top of
 db8d6a2 with the new checks: all 12 runs pass in 10.3 s together, under the
 sign-off's 40 s. Release latency 18 cycles, line cycles 50.
+
+Lane survivors
+==============
+
+The lane has no bench of its own in sign-off: its mutants check runs the
+top-level bench with the mutated lane in all eight lane positions. In the
+lane's full sign-off run (RTL of b8fd8bf) the check passed, 27 of 30 over all
+modules and 16 of 20 in control logic with 1 replaced as proved equivalent,
+and left seven survivors. The check's proofs decided none of the seven, so
+we read each change in the mutated netlist of that run and traced it to the
+ports.
+
+One of them is observable and now fails the bench. The other six change a
+register only where it is written again before it is read, or load a value
+that the register already holds, or move a time that the specification leaves
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Mutant
+     - What it does
+     - Check that catches it, or why none
+   * - 98, decrypt and check, the head context's valid bit stuck at 1
+     - The read decision, the line start and the orphan flag all take a
+       context as waiting. A first word with no request of the lane waiting is
+       then held in the FIFO instead of being read and flagged as a framing
+       error. A whole stray line still drains the lane, because its ninth word
+       overflows the eight-word FIFO, which is why the unrequested-line phase
+       of the overflow run let it pass.
+     - overflow run, new phase: on lane 1 with no line outstanding, a stray
+       first word alone (beats 0 and 1, first flag on beat 0, then idle). A
+       line start with no accepted request waiting is a framing error
+       (*Pingo-IME interface*, Error cases), so req_ready[1] must fall within
+       64 cycles of the last beat and LANE_OPEN bit 1 must read 0. The lane
+       must not reopen before the quiet time, STATUS must stay 0 since no line
+       was outstanding, and four lines sent after it must pass.
+   * - 10, key copies, the load condition of the slot-1 hash key loses
+       key_load_valid
+     - key_hash_slot1 loads key_load_hash in every cycle in which
+       key_load_slot is 1, not only on a load pulse.
+     - none at the top. key_load_slot and key_load_hash come from the top's
+       committed-key registers and their relay, which change together only
+       when a commit is applied and are cleared together by core reset. While
+       key_load_slot is 1, key_load_hash is therefore the slot-1 hash key that
+       the lane already holds. A lane bench that drives key_load_slot = 1 with
+       another hash key and no pulse would see a tag failure.
+   * - 15, line contexts, reset value of context 3's done flag set to 1
+     - Context 3 leaves reset marked done.
+     - none. The done flag is read only for the oldest context, and only
+       while some context is valid. Contexts are allocated and retired in
+       order, so that context is valid, and its allocation wrote done = 0.
+   * - 29, counter engine, reset value of ring position 3's round count set
+       to 4
+     - Position 3 leaves reset with round 4 instead of 0.
+     - none. See below.
+   * - 96, counter engine, reset of ring position 4's round count removed
+     - Position 4 keeps its round count through a core reset.
+     - none. See below.
+   * - 103, counter engine, reset enable of ring position 3's round count
+       inverted
+     - Outside reset, the ring's own load overrides the extra clear in the
+       same cycle, so the net effect is that position 3 keeps its round count
+       through a core reset.
+     - none. See below.
+   * - 105, rx reset synchronizer of the lane, first stage stuck at 1
+     - The rx side leaves reset on the first rx_clk edge after the release
+       instead of the second.
+     - none from the specification. See below.
+
+Mutants 29, 96 and 103 change the round count of a ring position while that
+position holds no block. Every use of a round count is qualified by the valid
+bit of the same position: the last-round select and the round output only
+reach the state register when the block is valid, finish detection and
+block_valid are ANDed with it, and the key schedule steps need a valid block
+in stage 2 (the first step's round constant is fixed at line entry). A
+position becomes valid only at line entry, which writes round 1, and the
+valid bit moves round the ring with its round count. The reset value of an
+empty position's round count therefore never reaches a port. The earlier
+survivors of the ring index reset were of the same kind.
+
+Mutant 105 turns the two-flop synchronizer into one flop. The rx side is
+still cleared at the first rx_clk edge after the release, also when a stopped
+rx_clk restarts, so no stale pointer, flag or word survives the reset. Words
+taken on the gained edge reach a lane that is draining and are discarded. The
+only change at the ports is that rx_in_reset, the flush handshake and the
+lane's reopening all happen one rx_clk period (2.5 ns) earlier. The
+specification sets no time for a lane to reopen after a reset, which depends
+on the phase between rx_clk and clk_core and on when the quiet count last
+restarted, so no check drawn from it can tell the two apart. The second stage
+is there against metastability, which a zero-delay simulation does not show.
+The netlist's two stages are held by sign-off's rtl proof against the RTL.
+
+Replay and re-run
+-----------------
+
+We replayed the bench on the mutated netlist of that run
+(``+signoff_mutant=N``, random initial values, the plusargs of sign-off's
+runs), with the bench of the work tree on top of b112cd0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mutant
+     - Result
+   * - none
+     - all 12 runs pass
+   * - 98
+     - overflow run fails, 11 pass. First errors: ``lane 1 still open 64
+       cycles after a framing error``, then LANE_OPEN reads ff, the lane
+       counts as reopened 117 ns after the stray word, three of the four
+       lines after it return SLVERR and STATUS reads 0x64 (ABORT)
+   * - 10, 15, 29, 96, 103, 105
+     - all 12 runs pass, as argued above
+
+On the clean RTL, ``make -f tests/bench.mk bench BENCH_THREADS=3`` passes all
+12 runs in 13.0 s together (release latency 18 cycles, line cycles 50). The
+new phase adds about 0.7 us of simulated time to the overflow run.

@@ -311,8 +311,7 @@ The final database holds 35,633 cells, 159 of them SLVT (0.4%), with
 (``make lane-abstract LANE_VIEW_SOURCE=6_final``).
 
 The full sign-off run on this build (``signoff run signoff/ime_lane.toml -j 4
--D work=build/flow/ime_lane_v2``, summary in
-``signoff/ime_lane_second_build_run.txt``) passed 25 checks. Two failed:
+-D work=build/flow/ime_lane_v2``, on 27a7b49) passed 25 checks. Two failed:
 
 - rtl: the proof passed in full (123 hash compare points resting on random
   runs), and the check failed only because the two pending rows for it had
@@ -325,6 +324,23 @@ drc ran on 36 of the die's 120 windows. The mutants check left six
 survivors (key copies, context done, ring round), listed in the summary.
 This build is therefore ready to sign off once it becomes the lane's build,
 which needs the top rebuilt on its outline and views.
+
+Sign-off as the lane's build
+============================
+
+This build then became the lane's build (``build/flow/ime_lane``), and the
+top was placed again on its outline and views. With the two rtl pending rows
+removed, the recording run (``signoff run signoff/ime_lane.toml --record -j 4``
+on b112cd0, summary in ``runs/signoff/ime_lane_run.txt``) signed the lane
+off::
+
+    SIGNOFF PASS ime_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures went to ``runs/signoff.csv``: 34,820 synthesized cells, die
+10,648 um², cell area 4,959.5 um², wire length 174,170 um, 9.41 mW, setup
+slack +33.8 ps and hold slack +2.0 ps. drc ran on 36 of the die's 120
+windows. The mutants check passed with seven survivors (key copies, context
+done, ring round, head_valid, rx reset synchronizer), listed in the summary.
 
 Checks on the global-route database
 ===================================
@@ -388,9 +404,6 @@ Run times and memory
 Open
 ====
 
-- The top still reads the first build's views, whose netlist fails the rtl
-  check. The second build's die is 144.99 by 73.44 um against 145.48 by
-  73.71 um, so the top must be placed again on it.
 - clk_core skew in the lane is 5.8 ps wider at the slow corner and 10.0 ps
   at the fast one than in the first build at the same stage.
 - The rtl proof leaves 123 compare points of the hash to random simulation.

@@ -152,3 +152,61 @@ out again (commit e043ac1), and v4 is the placement taken on through the
 clock tree and routing. Placed timing is therefore still outside the 5%
 target, by 30 ps. The remaining paths are the claim register's fan-out,
 which at placement is buffered for slew only.
+
+Fourth placement: delivery relays on the second lane build
+==========================================================
+
+The lane's second build (its synthesis hook keeps register encodings, and
+its rtl proof passes) became the lane's build, so the top was placed again
+on its outline (die 144.99 by 73.44 um) and views. The RTL of b112cd0 gives
+the delivery a relay for each half of the lane row, and the west relay is
+held on a spot beside the key relay during global placement
+(``flow/ime_top/register_spots.tcl``)::
+
+    [INFO FLW-0906] Spot key_relay: 430 cells moved to 20 columns at (655.4, 54.2).
+    [INFO FLW-0906] Spot west_relay: 206 cells moved to 16 columns at (635.4, 54.2).
+    [INFO FLW-0906] Spot intake: 196 cells moved to 8 columns at (1315.3, 87.6).
+
+A first placement (v6) met the target. The clock tree step that followed
+showed what had kept the flow's repair busy in every earlier build: with
+test_mode free in the flow's constraints, each reset port reaches every
+register through the reset synchronizers' scan bypass, under the 800 ps
+bound on resets. Timed on the tree of b8fd8bf, about 8,000 endpoints failed
+that bound by up to 321 ps, against 316 failing endpoints without it. Sign-off
+times the bypass only in shift mode, against scan_clk, so the flow's
+constraints now leave it out of setup repair
+(``constraints/ime_top_flow.sdc``, reset bypass). The exception stops the
+flow if it finds fewer than six synchronizer pins; on a copy of the b8fd8bf
+tree with the synchronizer cells renamed it stopped with "reset bypass: 0
+synchronizer pins found", and read the file cleanly on the unchanged
+database. The top was then synthesized and placed again (v7), 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - RTL, build
+     - WNS (ps)
+     - TNS (ns)
+     - Worst group
+   * - b112cd0, delivery relays (v6)
+     - -20.8
+     - -0.02
+     - lane 0's lane_open to its relay register (1 endpoint); the delivery
+       group of v4 passes
+   * - b112cd0, same, reset bypass out of the flow's repair (v7)
+     - -24.8
+     - -0.61
+     - synchronized core reset to bank pair 0's write registers (48
+       endpoints, all of the reset tree)
+
+Both are within the 5% target (-50 ps). v7, the build taken on, has 51,134
+cells besides taps and the 24 macros, at 56% utilization (97,168 um² of
+design area). Its remaining misses are the synchronized reset's fan-out,
+which placement buffers for slew only, and which the repair after the clock
+tree takes first now that the bypass paths no longer hide it.
+
+.. figure:: ime_top_placed.png
+
+   The placed top of v7, drawn by ``scripts/layout_picture.py`` from a DEF of
+   the placed database.
