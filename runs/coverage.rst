@@ -204,8 +204,9 @@ open.
      - overflow run, new phase: on lane 1 with no line outstanding, a stray
        first word alone (beats 0 and 1, first flag on beat 0, then idle). A
        line start with no accepted request waiting is a framing error
-       (*Pingo-IME interface*, Error cases), so req_ready[1] must fall within
-       64 cycles of the last beat and LANE_OPEN bit 1 must read 0. The lane
+       (*Pingo-IME interface*, Error cases), so req_ready[1] must fall and
+       LANE_OPEN bit 1 must read 0. The specification gives no time for this,
+       and the bench allows 64 cycles from the last beat. The lane
        must not reopen before the quiet time, STATUS must stay 0 since no line
        was outstanding, and four lines sent after it must pass.
    * - 10, key copies, the load condition of the slot-1 hash key loses
@@ -256,8 +257,25 @@ Mutant 105 turns the two-flop synchronizer into one flop. The rx side is
 still cleared at the first rx_clk edge after the release, also when a stopped
 rx_clk restarts, so no stale pointer, flag or word survives the reset. Words
 taken on the gained edge reach a lane that is draining and are discarded. The
-only change at the ports is that rx_in_reset, the flush handshake and the
-lane's reopening all happen one rx_clk period (2.5 ns) earlier. The
+only change at the ports is the time at which the lane reopens. A copy of the
+bench that printed each lane's lane_open (not kept) gave these differences for
+each lane's first reopening, clean RTL minus mutant, on the mutated netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Lanes 0 to 7, ns
+   * - rx_reset
+     - 0, 5, 5, 5, 5, 5, 0, 5
+   * - core_reset
+     - 0, 0, 0, 0, 0, 0, 0, 5
+   * - all_resets
+     - 0, 0, 5, 5, 0, 5, 0, 0
+
+Under the mutant a lane opened either in the same cycle or two rx_clk periods
+(5 ns) earlier, and after a core reset most lanes showed no change. The
 specification sets no time for a lane to reopen after a reset, which depends
 on the phase between rx_clk and clk_core and on when the quiet count last
 restarted, so no check drawn from it can tell the two apart. The second stage
@@ -290,3 +308,34 @@ runs), with the bench of the work tree on top of b112cd0:
 On the clean RTL, ``make -f tests/bench.mk bench BENCH_THREADS=3`` passes all
 12 runs in 13.0 s together (release latency 18 cycles, line cycles 50). The
 new phase adds about 0.7 us of simulated time to the overflow run.
+
+``signoff run signoff/ime_lane.toml --only bench,mutants -j 3`` on the same
+work tree drew the same mutants and gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - lane full sign-off, before
+     - 27 of 30
+     - 16 of 20 (1 replaced as equivalent)
+     - 7
+   * - bench and mutants, after, 340 s
+     - 27 of 30
+     - 17 of 20 (1 replaced as equivalent)
+     - 6 (10, 15, 29, 96, 103, 105)
+
+The bench check passed, and mutant 98 is caught by the overflow run. The six
+survivors are those argued above. Mutant 10 would need a lane-level check,
+which the sign-off's mutants check does not run.
+
+With the new bench the lane's gatesim check passes 24 of 24 on the lane's
+netlists, and its coverage check is unchanged at 99.11% of lines and 97.83%
+of branches (``--only gatesim,coverage``, work tree on top of ba61a42 with
+the same RTL and bench). The top's sign-off
+checks that run this bench (bench, gatesim, coverage, mutants) were not run
+again.

@@ -17,6 +17,7 @@ module ime_tb;
   localparam int RX_RESET_CYCLES = 4;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int REGISTER_HOLD_CYCLES = 24;
+  localparam int FRAMING_CLOSE_CYCLES = 64;   // bench bound, from a word's last beat to req_ready low
 
   // A line frees its entry and line slot once its fourth beat has left the banks, while its beats
   // may still wait for axi_rready. The output stage holds three such lines (12 beats) on top of the
@@ -59,6 +60,7 @@ module ime_tb;
   localparam int FAULT_PAIRED = 4;
   localparam int FAULT_EXTRA_WORD = 5;
   localparam int FAULT_EARLY = 6;
+  localparam int FAULT_FIRST_WORD = 7;    // unrequested, cut after word 0
 
   // expected results
   localparam int EXPECT_OKAY = 0;
@@ -460,7 +462,11 @@ module ime_tb;
       if (rx_line[lane].state == STATE_QUEUED)
         rx_line[lane].state = STATE_SENDING;
       rx_beat[lane] = 0;
-      rx_line_beats[lane] = rx_line[lane].fault == FAULT_EXTRA_WORD ? 20 : 18;
+      case (rx_line[lane].fault)
+        FAULT_EXTRA_WORD: rx_line_beats[lane] = 20;
+        FAULT_FIRST_WORD: rx_line_beats[lane] = 2;
+        default: rx_line_beats[lane] = 18;
+      endcase
 
       // move the whole line so that its last tag beat lands at the wanted clk_core phase
       if (rx_phase_target[lane] >= 0.0) begin
@@ -2241,6 +2247,15 @@ module ime_tb;
   endtask
 
   // OVERFLOW
+  task automatic wait_lane_closed(input int lane, input int limit);
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      @(posedge clk_core);
+      if (!sampled_ready[lane])
+        return;
+    end
+    fail($sformatf("lane %0d still open %0d cycles after a framing error", lane, limit));
+  endtask
+
   task automatic wait_reopen_after_quiet(input int lane);
     real last_word;
     wait_lanes_open(8'(1 << lane));
@@ -2334,6 +2349,28 @@ module ime_tb;
       void'(offer_line(lane, 6'($urandom), 1'($urandom)));
     wait_idle();
     clear_status(3'b111);
+
+    // A line start with no request of the lane waiting is a framing error even when the FIFO could
+    // hold the rest of the line, so the first word alone must close the lane. A lane that drains with
+    // no line outstanding sets no STATUS bit, and the lines after it must pass.
+    lane = 1;
+    extra = new_line(lane, 6'h0, 1'b0);
+    extra.unrequested = 1'b1;
+    extra.fault = FAULT_FIRST_WORD;
+    extra.key = random_key();
+    extra.hash_key = random_hash_key();
+    extra.own_key = 1'b1;
+    extra.delay = 0.0;
+    encrypt(extra);
+    lane_queue[lane].push_back(extra);
+    wait_lane_sent(lane);
+    wait_lane_closed(lane, FRAMING_CLOSE_CYCLES);
+    expect_register(REG_LANE_OPEN, 32'(1 << lane), 32'h0);
+    wait_reopen_after_quiet(lane);
+    for (int count = 0; count < 4; count++)
+      void'(offer_line(lane, 6'($urandom), 1'($urandom)));
+    wait_idle();
+    expect_status(3'b000);
 
     // extra beats inside a line
     lane = 7;
