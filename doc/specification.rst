@@ -1159,3 +1159,8 @@ all 12 runs (release latency 18 cycles, line cycles 50), and the sign-off
 tool's bench, coverage and mutants checks pass in the top's full sign-off
 run (sign-off record). The mutant that survived the first of these changes
 is now caught by the ordering run (coverage and mutants record).
+
+The RTL is frozen again at commit b112cd0. On it the top-level bench passes
+all 12 runs (release latency 18 cycles, line cycles 50), and the sign-off
+tool's bench, coverage, gatesim and mutants checks pass in the routed top's
+full sign-off run (top route record).

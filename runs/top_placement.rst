@@ -200,6 +200,11 @@ database. The top was then synthesized and placed again (v7), 8 threads.
      - synchronized core reset to bank pair 0's write registers (48
        endpoints, all of the reset tree)
 
+At the fast corner v7 meets setup (+272.0 ps) and misses hold by 0.7 ps on
+a bank's read address, which the repair after the tree takes. In shift mode
+setup is met by 1,646.9 ps (slow), and hold by 40.4 ps (slow) and -0.7 ps
+(fast, the same bank pin).
+
 Both are within the 5% target (-50 ps). v7, the build taken on, has 51,134
 cells besides taps and the 24 macros, at 56% utilization (97,168 um² of
 design area). Its remaining misses are the synchronized reset's fan-out,

@@ -504,3 +504,186 @@ and the frozen top's to ``build/flow/ime_top_frozen``.
    The routed top, drawn by ``scripts/layout_picture.py`` from the final DEF
    with the lane's abstract: the lane row on the south edge with the keep-out
    between lanes 3 and 4, the bank pairs above, the M7 straps over all.
+
+The top of b112cd0 on the second lane build
+===========================================
+
+The top of the fourth placement (v7, top placement record) went through the
+clock tree, global and detailed routing with the committed flow, 8 threads
+(``make top-cts top-grt top-route top-final``). With the reset bypass out of
+the flow's setup repair, the repair after the tree found 177 violating
+endpoints instead of about 8,000 and ended in 51 iterations with none left
+by the flow's own estimate::
+
+    [INFO RSZ-0094] Found 177 endpoints with setup violations.
+        final |       3 |     257 |        6 |      0 |     0 |    +0.0% |    1.707 |        0.0 |        0.0 |      0 |
+
+Hold repair then met 7,811 endpoints and stopped at the buffer limit (6,790
+hold buffers, RSZ-0060), as in the build of b8fd8bf (8,108 and 6,747), with
+the worst left in shift mode on a chain link into the core registers.
+
+The clock balance put each tap's registers within 11 ps of its lane's
+insertion at the slow corner (732 to 750 ps), and the shift-mode balance put
+the cfg_clk and clk_core registers 11.5 ps apart (264 delay buffers).
+
+The project's timing script on the tree, slow corner in functional mode and
+fast corner in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - b8fd8bf (v4)
+     - b112cd0 (v7)
+     - Worst endpoint, v7
+   * - func SS setup, clk_core
+     - -174.8 ps (TNS -9.24 ns)
+     - -35.1 ps (TNS -0.51 ns)
+     - release path skid register
+   * - func FF hold, clk_core
+     - -13.3 ps
+     - +2.8 ps
+     - request register
+   * - shift FF hold, scan_clk
+     - -69.5 ps (TNS -1.94 ns)
+     - -92.5 ps (TNS -2.74 ns)
+     - chain link into core_irq
+
+Global routing ended with no overflow (M6 at 31.6%, M4 at 24.6%, M2 at
+23.8%; 1,406,949 um).
+
+Detailed routing ended with no violation (1,292,197 um of wire, 62 minutes
+on 8 threads, 27.8 GB at the peak), and the final step wrote the GDS
+(``make top-final SKIP_REPORT_METRICS=1``). The flow's drop analysis read
+0.33% on VDD with the grid fed over its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (v7, 8 threads)
+     - Wall time
+     - Peak memory
+   * - global placement
+     - 13 min 38 s
+     - 2.8 GB
+   * - clock tree and repair
+     - 15 min 21 s
+     - 2.7 GB
+   * - global routing
+     - 11 min 1 s
+     - 5.5 GB
+   * - detailed routing
+     - 62 min 7 s
+     - 27.8 GB
+   * - final report
+     - 9 min 42 s
+     - 5.6 GB
+
+Sign-off of the routed top of b112cd0
+-------------------------------------
+
+The full recording run (``signoff run signoff/ime_top.toml --record -j 8``,
+work tree on top of b528e67 with the same RTL, constraints and flow; summary
+in ``runs/signoff/ime_top_run.txt``) took 64 minutes::
+
+    SIGNOFF FAIL ime_top (not signed off): 25 passed; failed: levels, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+levels and record failed only because their pending rows had nothing left to
+cover: the top now stands on the signed-off lane, and wire length was
+recorded (1,292,200 um). Those rows are removed. drc ran on 376 of the die's
+1,876 windows. The mutants check left five survivors, the ones argued in the
+coverage and mutants record (ring index and context address resets,
+keystream store reset enable, the intake's line-slot search).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - b8fd8bf on the first lane build
+     - b112cd0 on the signed-off lane
+   * - setup, func SS
+     - -293.6 ps, 1,204 endpoints
+     - -220.0 ps, 726 endpoints (TNS -33.8 ns)
+   * - setup, func TT
+     - -60.5 ps
+     - -16.7 ps, 2 endpoints
+   * - hold, func FF
+     - -58.4 ps (bank pair 3 wen_in)
+     - -23.8 ps, 114 endpoints (release path)
+   * - reg_rdata output hold, FF
+     - -38.3 ps
+     - -47.0 ps
+   * - hold, shift FF
+     - -78.9 ps
+     - -140.4 ps, 544 endpoints (chain link into core_irq)
+   * - slew pins over 0.32 ns, SS
+     - 879
+     - 735
+   * - port register spread, SS
+     - 69.5 ps
+     - 74.9 ps
+   * - synthesized cells, top's own
+     - 50,239
+     - 51,156
+   * - power
+     - 220.7 mW
+     - 221.1 mW
+
+The worst setup groups at SS, read with the sign-off SPEF (``ends`` grouping
+of the func SS paths):
+
+- the synchronized core reset into the intake's request and ready registers
+  at the east edge (-213.3 ps) and the release path (-180.5 ps), and into
+  the west and east bank pairs (-98.3 ps): one register drives every
+  synchronous reset across 1.3 mm in one cycle;
+- lane 0's results into the intake and the scoreboard (-216.0 ps);
+- the intake's line slots into req_ready_q (-220.0 ps): launched at 778 ps
+  on a leaf of tap 5 and captured at 630 ps on a leaf of tap 7, so 148 ps of
+  the miss is the spread between the register trees of two taps, whose
+  means the clock balance matches but whose leaves it does not;
+- the scoreboard's choice into bank pairs 6 and 7 (-168.4 ps) and the key
+  relay into lane 7 (-107.2 ps).
+
+At placement these paths passed. The clock tree adds the spread between
+leaves and 5% OCV on about 750 ps of insertion, which the placement
+estimate does not see. The shift-mode hold miss is the chain link from the
+register port's interrupt synchronizer (cfg_clk tree) into the core
+registers (clk_core tree), which needs a lockup latch or hold buffers beyond
+the flow's limit of 10% of the cells.
+
+Routed ECO stage
+----------------
+
+``make top-eco ECO_MODE=shift|func`` repairs one mode on the routed
+database, in two sessions (``flow/ime_top/eco.tcl``). The first loads the
+top at the slow and fast corners with a SPEF (``ECO_SPEF``, by default the
+folder's own ``6_final.spef``) under that mode's sign-off constraints,
+repairs slew (``repair_design`` at 10% and again at 40% margin, since its
+repeaters are placed by estimates that read the long nets' slews low) and
+then hold at a 10 ps margin without taking setup slack, legalizes only new
+and resized cells, strips the wires of every net they touch and routes
+those globally again. The second session runs the detailed router alone,
+since it needs most of a full route's memory; fill and the routed database
+then follow as in ``top-route``. The flow's own extraction has no via
+resistance, so on it the routed top shows no slew over the limit; the
+sign-off SPEF reproduces sign-off's figures, and the target takes it in
+``ECO_SPEF``.
+
+On a copy of the routed top of b112cd0 (``build/flow/ime_top_eco``), with
+the sign-off run's SS SPEF, 6 threads, the shift round's repair session
+(FLW-0926, FLW-0927) gave, timed with the parasitics of the untouched nets
+and placement estimates for the rerouted ones::
+
+    before: scan_clk hold -140.3 ps (slow), -140.4 ps (fast), hold TNS -22.9 ns; 735 slew violations
+    [INFO FLW-0927] Top ECO in shift mode: 5359 cells added, 10052 nets to route again.
+    after:  scan_clk hold +11.5 ps (slow), +10.0 ps (fast), hold TNS 0; 117 slew violations
+
+The detailed route of those 10,052 nets started with 50,142 violations after
+its first pass, against 27,336 for the whole top's first route, and needed
+the same memory as a full route (25.8 GB). A func round was tried on a copy
+of the b8fd8bf top before; its repair session took func hold at FF from
+-58.4 to +10.0 ps and the reg_rdata output hold from -38.3 to +14.9 ps by
+the same estimate, and its detailed route could not run there within the
+memory left beside other runs.

@@ -23,6 +23,30 @@ top-grt:
 top-route:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# A repair round (slew, then hold) on the routed top, under one mode's
+# constraints (ECO_MODE: func or shift). Each round starts from the routing in
+# place and the SPEF in ECO_SPEF, and the first routing is kept aside. The
+# flow extracts without cut resistance (the technology LEF gives none), and its
+# extraction of the routed top showed no slew over the limit, so ECO_SPEF can
+# name a sign-off run's parasitics/SS.spef instead. A round refuses a SPEF
+# older than the routing, which must be extracted again (top-final or a
+# sign-off run) between rounds. The shift round goes first, because its hold
+# buffers are weighed against shift setup only, and the func round's report
+# then shows what they cost.
+ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
+top-eco:
+	test $(ECO_SPEF) -nt $(TOP_RESULTS)/5_2_route.odb
+	test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco_source.odb
+	cp $(ECO_SPEF) $(TOP_RESULTS)/5_2_route_eco_source.spef
+	mkdir -p $(TOP_WORK)/reports/asap7/ime_top/base
+	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
+		WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) ECO_MODE=$(ECO_MODE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl > $(TOP_WORK)/eco_$(ECO_MODE).log 2>&1
+	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base ECO_STEP=route \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl > $(TOP_WORK)/eco_$(ECO_MODE)_route.log 2>&1
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
+
 top-final:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-finish do-gds
 
