@@ -680,9 +680,18 @@ and placement estimates for the rerouted ones::
     [INFO FLW-0927] Top ECO in shift mode: 5359 cells added, 10052 nets to route again.
     after:  scan_clk hold +11.5 ps (slow), +10.0 ps (fast), hold TNS 0; 117 slew violations
 
-The detailed route of those 10,052 nets started with 50,142 violations after
-its first pass, against 27,336 for the whole top's first route, and needed
-the same memory as a full route (25.8 GB). A func round was tried on a copy
+The detailed route of those 10,052 nets left 50,142 violations after its
+first pass (27,336 for the whole top's first route) and 2,575 after the
+second, with the memory of a full route (25.8 GB). Six minutes into the
+third pass, at 2,010 violations, the router stopped::
+
+    [ERROR DRT-1231] Pin u_bank_pair3/write_data_q\[53\]$_SDFF_PN0_/SE does not have access point
+
+The pin's scan-enable net was not among the nets the repair touched, so its
+old wires now block the access that new neighbours need. The stage must
+strip such nets' wires as well and route again; that change is not made
+yet, and the round was not repeated (78 minutes to this point). The routed
+top of record is therefore the one without ECO. A func round was tried on a copy
 of the b8fd8bf top before; its repair session took func hold at FF from
 -58.4 to +10.0 ps and the reg_rdata output hold from -38.3 to +14.9 ps by
 the same estimate, and its detailed route could not run there within the

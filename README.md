@@ -92,8 +92,9 @@ Open:
   sign-off. The chains change clock tree between clk_core and cfg_clk
   without lockup latches, and the flow's hold repair stops at 10% of the
   cells. An ECO stage (`make top-eco`) repairs hold and slew on the routed
-  database; its repair was run on a copy of the routed top, but no round has
-  finished its detailed route yet (top route record).
+  database; its repair took shift hold to +10 ps by estimate on a copy of the routed
+  top, but its detailed route stopped with DRT-1231 on a pin of a net it had
+  not stripped, so no round has finished yet (top route record).
 - clk_core insertion over top and lanes is 890.8 ps at SS against 600 ps,
   and skew 175.5 ps against 100 ps; 53 request registers sit 74.9 ps from the
   mean clock arrival against 50 ps, and 40 clock pins exceed the clock slew
