@@ -696,3 +696,51 @@ of the b8fd8bf top before; its repair session took func hold at FF from
 -58.4 to +10.0 ps and the reg_rdata output hold from -38.3 to +14.9 ps by
 the same estimate, and its detailed route could not run there within the
 memory left beside other runs.
+
+Leaf balance after the tree, trial
+----------------------------------
+
+The clock balance matches each tap's register mean to its lane, but not the
+leaves under a tap. ``flow/ime_top/leaf_balance.tcl`` (run with
+``CLOCK_LEAF_BALANCE=1``) puts delay buffers ahead of every register-tree
+leaf that is more than the balance tolerance earlier than the latest tap
+mean (750.0 ps at the slow corner, no derate), and delays a lane branch
+again when its tap's mean moves. It was tried from the placed v7 database in
+a trial folder, 4 threads, work tree on top of a3b125b, and timed with the
+project's script and clock report on the tree (estimated parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree
+     - v7 as built
+     - With the leaf balance
+   * - func SS setup WNS, TNS
+     - -35.1 ps, -0.51 ns
+     - -19.6 ps, -0.25 ns
+   * - func FF hold WNS, TNS
+     - +2.8 ps, 0
+     - -7.3 ps, -0.04 ns
+   * - shift FF hold WNS, TNS
+     - -92.5 ps, -2.74 ns
+     - -104.6 ps, -2.62 ns
+   * - top register arrival, min / max / mean
+     - 708.4 / 774.0 / 732.4 ps
+     - 719.9 / 773.4 / 744.1 ps
+   * - skew by the clock report
+     - 113.3 ps
+     - 105.6 ps
+   * - delay buffers added
+     -
+     - 433 on leaves, 1 on a lane branch
+
+It narrows the leaves, but the routed top's spread has another source. With
+the routed SPEF the tap means run from 679.6 ps (tap 7) to 788.1 ps (tap 2),
+and the arrival at each tap's register buffer moves by -51 to +40 ps between
+the tree's estimate and the routed spine: the east taps come early and the
+west ones late. A balance made on placement estimates cannot see that, so
+the step stays off (``CLOCK_LEAF_BALANCE = 0``). The fix belongs after
+routing, as a tap balance on extracted parasitics, or in the clock-wire
+estimate of the spine, which has not been checked against its routed wires
+yet. The shift-mode balance was not redone after the leaf delays, which is
+part of the worse shift hold.

@@ -73,6 +73,9 @@ export CLOCK_SPINE_SEGMENT = 145
 export CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 export CLOCK_LANE_LIB      = $(LANE_VIEWS)/ime_lane_slow.lib
 export CLOCK_BALANCE_TOLERANCE = 10
+# Leaf balance after the lane balance (leaf_balance.tcl), off: at the tree it
+# narrowed the leaves but not the routed spread between taps.
+export CLOCK_LEAF_BALANCE ?= 0
 
 export HOLD_SLACK_MARGIN      = 20
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,8 @@
 source $::env(PROJECT_ROOT)/flow/ime_top/bank_clocks.tcl
 source $::env(PROJECT_ROOT)/flow/ime_top/clock_balance.tcl
+if {[info exists ::env(CLOCK_LEAF_BALANCE)] && $::env(CLOCK_LEAF_BALANCE)} {
+  source $::env(PROJECT_ROOT)/flow/ime_top/leaf_balance.tcl
+}
 
 # PORT BUDGETS ON THE BUILT TREE
 # The budgets count from the mean clock arrival at the registers, which only
