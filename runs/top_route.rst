@@ -739,7 +739,15 @@ the routed SPEF the tap means run from 679.6 ps (tap 7) to 788.1 ps (tap 2),
 and the arrival at each tap's register buffer moves by -51 to +40 ps between
 the tree's estimate and the routed spine: the east taps come early and the
 west ones late. A balance made on placement estimates cannot see that, so
-the step stays off (``CLOCK_LEAF_BALANCE = 0``). The fix belongs after
+the step stays off (``CLOCK_LEAF_BALANCE = 0``).
+
+The spine itself is where the taps part. At the input of each tap's lane
+buffer, the end of the spine, the tree's estimate gives 499.8 to 508.2 ps at
+all eight taps, and the routed top with the sign-off SPEF gives 452.5 ps
+(tap 7), 457.4 (tap 6), 490.2 (tap 4), 501.3 (tap 5), 518.6 (tap 0), 532.9
+(tap 1), 541.4 (tap 2) and 544.9 ps (tap 3), slow corner, no derate. The
+spine is built as a balanced tree of equal segments, so its routed wires
+(layers and detours) differ from branch to branch by up to 92 ps. The fix belongs after
 routing, as a tap balance on extracted parasitics, or in the clock-wire
 estimate of the spine, which has not been checked against its routed wires
 yet. The shift-mode balance was not redone after the leaf delays, which is

@@ -98,8 +98,8 @@ Open:
 - clk_core insertion over top and lanes is 890.8 ps at SS against 600 ps,
   and skew 175.5 ps against 100 ps; 53 request registers sit 74.9 ps from the
   mean clock arrival against 50 ps, and 40 clock pins exceed the clock slew
-  limit at TT. On the routed spine the taps' arrivals move by -51 to +40 ps
-  from the tree's estimate (east taps early), which a balance at the tree
+  limit at TT. On the routed spine the taps' arrivals spread over 92 ps
+  (452.5 to 544.9 ps at SS) where the tree's estimate had them within 8.4 ps, which a balance at the tree
   cannot see; an optional leaf balance (off) narrowed the leaves at the tree
   only (top route record).
 - Slew: 735 pins over the limit at SS after routing. 295 receive ports meet
