@@ -552,3 +552,87 @@ with 173.2 ps of skew at the slow corner, in line with the clock report.
 
 The shift-input check passed on the final databases (lane 36 ports, top 334
 ports, 0 failures).
+
+Runs on the routed top of b112cd0
+=================================
+
+On the routed top of b112cd0 on the signed-off lane (``build/flow/ime_top``
+and ``build/flow/ime_lane``, work tree on top of 3dcfe3e to 04f39e3, RTL and
+flow unchanged between them), with each level's extracted SPEF from the
+flow, the same commands as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Limit
+   * - clk_core insertion, top and lanes
+     - **890.8 ps (FAIL)**
+     - 599.4 ps
+     - 600 ps
+   * - clk_core skew, top and lanes
+     - **175.5 ps (FAIL)**
+     - **151.1 ps (FAIL)**
+     - 100 ps
+   * - clk_core insertion in the lane
+     - 261.0 ps (over the 250 ps share)
+     - 156.5 ps
+     - 250 ps budget
+   * - clk_core skew in the lane
+     - 30.4 ps
+     - 22.7 ps
+     - 100 ps
+   * - rx_clk insertion
+     - 162.1 ps
+     - 100.2 ps
+     - 200 ps
+   * - rx capture spread
+     - 5.0 ps
+     - 4.1 ps
+     - 30 ps
+   * - rx pin-to-D spread
+     - 16.4 ps
+     - 8.5 ps
+     - 60 ps
+   * - top SLVT share
+     - 570 of 59,816 (1.0%)
+     -
+     - 32%
+
+Flat timing, worst slack and the worst endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func slow
+     - clk_core -220.0 ps (u_request_intake/req_ready_q[3]); rx clocks
+       -380.0 to -575.3 ps (each lane's rx reset synchronizer)
+     - clk_core +25.6 ps, cfg_clk +39.3 ps
+   * - func fast
+     - clk_core +112.3 ps
+     - clk_core -23.8 ps (release path stage3_data_q), cfg_clk -47.0 ps
+       (reg_rdata[11])
+   * - shift slow
+     - scan_clk +1,559.5 ps
+     - scan_clk -178.8 ps (u_lane7 rx reset synchronizer, RESETN)
+   * - shift fast
+     - scan_clk +1,748.3 ps
+     - scan_clk -130.2 ps (u_lane4 rx reset synchronizer, RESETN)
+
+The clk_core figures of flat timing now equal sign-off's to the tenth of a
+picosecond (setup -220.0 ps, hold -23.8 ps and -47.0 ps), as the lanes'
+views come from the same lane build. The rx-clock setup misses are still
+the relay paths whose exception names the lanes' core_rst_n pins, which
+flat timing drops as endpoints. In shift mode the worst hold in flat timing
+is the removal check of the lanes' rx reset synchronizers, which sign-off
+times inside the lanes' views; sign-off's worst shift hold (-140.4 ps at FF,
+a top chain link) is not the worst here, and the two have not been
+reconciled.
+
+The shift-input check passed on the final databases (lane 36 ports, top 334
+ports, 0 failures).
