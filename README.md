@@ -105,9 +105,11 @@ Open:
 - Slew: 735 pins over the limit at SS after routing. 295 receive ports meet
   their lane's pins with no buffer between, because the lanes stand 2 um
   from the die edge and a buffer there would sit tens of um away in a channel.
-- Flat timing: the relay exception names the lanes' core_rst_n pins, which
-  flat timing does not accept as endpoints, and its shift-mode hold figures
-  disagree with sign-off's and are not explained (figures of the b8fd8bf top).
+- Flat timing on the routed top equals sign-off on clk_core (-220.0 ps setup,
+  -23.8 ps hold), but the relay exception names the lanes' core_rst_n pins,
+  which flat timing does not accept as endpoints (rx clocks -380 to -575 ps
+  there), and its worst shift-mode hold (-178.8 ps, the lanes' rx reset
+  synchronizers) is not reconciled with sign-off's (measurements record).
 - The scan_out false path in functional mode has a written reason but no
   proof or assertion (sign-off's exceptions note).
 - DR-8 holds only when the tester asserts the resets before test_mode rises.
