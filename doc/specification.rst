@@ -637,8 +637,13 @@ root mux it runs as a spine along the north band, north of the keep-out, to one
 tap above each lane's clk_core pin:
 
 - The trunk is on M6 and the drops on M7, both under a non-default rule of
-  double width and double spacing. The spine's buffers are BUFx16f LVT or
-  larger.
+  three times the minimum width and twice the spacing. The deck forbids a
+  width that is an even multiple of the minimum across either layer's
+  direction (M6.W.3, M7.W.3), so the planned double width is not allowed.
+  The spine's buffers are BUFx16f LVT or larger.
+- The global router keeps one layer range for every clock net that drives
+  no register, so the spine is routed on its own with that range set to M6
+  and M7, and its guides replace those of the full global route.
 - From the root to lane 0's pin, the farthest, is about 577 um, which the
   spine covers in three stages of about 195 um.
 - Each tap ends in one buffer beside its lane's clk_core pin. The lane's own
@@ -1176,7 +1181,7 @@ it:
    * - spine, root to tap
      - 220 ps
      - about 577 um to lane 0's pin in three stages of about 195 um, trunk
-       on M6 and drops on M7 under a double-width double-spacing rule,
+       on M6 and drops on M7 under a triple-width double-spacing rule,
        BUFx16f LVT or larger
    * - tap to lane clock pin
      - 40 ps

@@ -155,13 +155,13 @@ foreach iterm $sinks {
 }
 
 # SPINE WIRES
-# The spine nets take wires of twice the width and spacing on M6 and M7.
-# The global router's clock layers stay at the platform's M4 to M7, and it
-# puts the trunk on M4 and M5. Held to M6 and M7, every clock net that
-# drives no register went there, the delay chains included, and the router
-# was still in overflow after 30 extra iterations.
+# The spine nets take three times the width and twice the spacing on M6 and
+# M7. The deck forbids an even multiple of the minimum width across either
+# layer's direction (M6.W.3, M7.W.3), which the double width broke at the
+# root's jogs. spine_route.tcl routes them on these layers after the first
+# global route.
 set spine_layers [string map {- :} $::env(CLOCK_SPINE_LAYERS)]
-create_ndr -name clock_spine -width "$spine_layers *2" -spacing "$spine_layers *2"
+create_ndr -name clock_spine -width "$spine_layers *3" -spacing "$spine_layers *2"
 foreach net [lsort -unique $::spine_nets] {
   assign_ndr -ndr clock_spine -net [$net getName]
 }
@@ -187,7 +187,10 @@ set clock_nets [list [$cfg_clock getName] [$scan_clock getName]]
 foreach branch $::clock_branches {
   lappend clock_nets [[[[lindex $branch 2] findITerm Y] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# The builder's repair of long clock wires is left out: on the estimated M5
+# wire it cut each 195 um spine segment into two or three, which doubled the
+# spine's stages, and it found no long wire elsewhere.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
   -no_insertion_delay -clk_nets $clock_nets]
 utl::info FLW 911 "Clock spine: [expr {$::spine_count + 1}] buffers, [llength $::clock_branches] taps, [llength $::bank_clock_pins] bank clock pins held back."

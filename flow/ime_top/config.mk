@@ -24,6 +24,10 @@ export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 
+# The stage reports took up to five minutes a stage at this size, and
+# make top-timing reports each mode and corner on its own.
+export SKIP_REPORT_METRICS = 1
+
 # MACROS
 # Until the lane is routed, its views come from its placed or clock tree database.
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/ime_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -85,10 +89,17 @@ export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_LEAF_BALANCE ?= 0
 
 export HOLD_SLACK_MARGIN      = 20
+
+# Slew and capacitance are repaired to 80% of Liberty's limits, at placement,
+# after the tree and on the global routes: the routed closure top read slews
+# up to 60% over the limit on nets that the repair on estimates had met.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Setup is repaired once, after the tree, and judged at global route, where
-# incremental repair stays off.
+# Setup and hold are repaired after the tree and again on the global routes
+# (post_grt.tcl), in place of the flow's incremental repair, which stays off.
 export TNS_END_PERCENT         = 10
 export SKIP_LAST_GASP          = 1
 export CTS_REPAIR_SETUP        = 1
@@ -102,3 +113,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_tracks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_grt.tcl

@@ -175,13 +175,15 @@ foreach bterm [$block getBTerms] {
     }
     incr receive
   } else {
-    if {$pin_x <= [$die xMin]} {
+    # The side is the die edge that the pin's shape touches: its centre
+    # lies inside the die by half the pin's length.
+    if {[$pin_box xMin] <= [$die xMin]} {
       set side west
       set x [$core xMin]
-    } elseif {$pin_x >= [$die xMax]} {
+    } elseif {[$pin_box xMax] >= [$die xMax]} {
       set side east
       set x [snap [expr {[$core xMax] - $buffer_width}] [$core xMin] $site_width]
-    } elseif {$pin_y >= [$die yMax]} {
+    } elseif {[$pin_box yMax] >= [$die yMax]} {
       set side north
       set x [snap [expr {$pin_x - $buffer_width / 2}] [$core xMin] $site_width]
     } else {

@@ -41,17 +41,18 @@ if {$::env(CTS_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
     -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
 }
-# Global routing repairs nothing here, so slew and capacitance are repaired
-# once more on the built tree. The test_mode net to the copies of the clock
-# muxes otherwise keeps slews near 1.9 ns.
-repair_design -verbose
+# Slew and capacitance are repaired once more on the built tree. The
+# test_mode net to the copies of the clock muxes otherwise keeps slews near
+# 1.9 ns.
+source $::env(PROJECT_ROOT)/flow/ime_top/port_buffers.tcl
+set freed [free_port_buffers]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+hold_port_buffers $freed
 
-# The repairer stops with RSZ-0060 at the buffer limit, which is expected
-# here, so the stage goes on with what it has inserted.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
-  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose} message]} {
-  utl::warn FLW 919 "Hold repair stopped: $message"
-}
+# HOLD
+# The repair may give up setup where an endpoint misses both.
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 

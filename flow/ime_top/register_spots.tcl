@@ -147,6 +147,7 @@ if {[dict size $lane_spans] != 8} {
 set band_bottom [expr {$lane_bottom + $lane_height + 12 * $micron}]
 foreach {half first last} {west 0 3 east 4 7} {
   set half_centre [expr {([[dict get $lane_spans $first] xMin] + [[dict get $lane_spans $last] xMax]) / 2}]
+  set half_centres($half) $half_centre
 
   set reset_members [spot_members $block [list u_reset_relay_$half/*]]
   require_registers "Reset relay $half" $reset_members 1
@@ -159,6 +160,16 @@ foreach {half first last} {west 0 3 east 4 7} {
   move_to_spot $block result_relay_$half $result_members [expr {$half_centre - $result_columns * $micron / 2}] \
     [expr {$band_bottom + 4 * $row_height}] $result_columns
 }
+
+# CORE RESET SYNCHRONIZER
+# The placer put the synchronizer beside the east relay, 970 um from the
+# core_rst_n pin at the west edge, and the reset bound missed by 130 ps. It
+# stands a quarter of the way from the west relay to the east one, within
+# the bound of the pin and a cycle of both relays.
+set sync_members [spot_members $block {u_core_reset_sync/*}]
+require_registers "Core reset synchronizer" $sync_members 2
+move_to_spot $block core_reset_sync $sync_members \
+  [expr {$half_centres(west) + ($half_centres(east) - $half_centres(west)) / 4}] $band_bottom 4
 
 # Each region's reset relay stands at its clk_core tap, right above its
 # lane's clock pin in the north band, as the spine puts the tap there.

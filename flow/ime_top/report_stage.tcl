@@ -15,10 +15,20 @@ read_sdc $::env(PROJECT_ROOT)/constraints/ime_top_$::env(MODE).sdc
 source $platform/setRC.tcl
 
 # PARASITICS
-# Routed stages are extracted. Earlier ones are estimated from placement,
-# with the clock wires on M5 as in the clock tree stage.
+# Routed stages are extracted, and the global route is estimated from its
+# own routes. Earlier ones are estimated from placement, with the clock
+# wires on M5 as in the clock tree stage.
+# Timed straight after the extraction, clock nets read less than half the
+# capacitance that the same parasitics give once written and read back, so
+# they are read back.
 if {[regexp {^(5_2|5_3|5_route|6_)} $::env(STAGE)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/$::env(STAGE)_$::env(MODE)_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} elseif {[regexp {^5_1} $::env(STAGE)]} {
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
