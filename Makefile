@@ -39,6 +39,8 @@ include flow/ime_top/top.mk
 include tests/bench.mk
 include scripts/measure.mk
 include tests/scan/scan.mk
+include flow/handoff.mk
+include scripts/picture.mk
 
 .PHONY: ci model unit signoff
 
@@ -49,9 +51,9 @@ include tests/scan/scan.mk
 # all run, and the target fails at the end if any of them failed.
 #
 # Each top ECO round reads parasitics extracted after the last routing, so
-# top-final runs after the route and after every round. top-tap-balance is
-# written with the clock flow, and its absence stops the build instead of
-# being skipped.
+# top-final runs after the route and after every round. The taps are
+# balanced before the hold rounds, which would otherwise repair against a
+# clock that the balance then moves.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT      = $(PROJECT_ROOT)/build/signoff
 SIGNOFF_FAILED   = $(PROJECT_ROOT)/build/signoff_failed.txt
@@ -75,13 +77,11 @@ signoff:
 	$(SIGNOFF_MAKE) top-grt
 	$(SIGNOFF_MAKE) top-route
 	$(SIGNOFF_MAKE) top-final
+	$(SIGNOFF_MAKE) top-tap-balance
+	$(SIGNOFF_MAKE) top-final
 	$(SIGNOFF_MAKE) top-eco ECO_MODE=shift
 	$(SIGNOFF_MAKE) top-final
 	$(SIGNOFF_MAKE) top-eco ECO_MODE=func
-	$(SIGNOFF_MAKE) top-final
-	@$(MAKE) -n top-tap-balance > /dev/null 2>&1 || { \
-		echo "signoff: target top-tap-balance is missing from flow/ime_top/top.mk, the build stops here"; exit 1; }
-	$(SIGNOFF_MAKE) top-tap-balance
 	$(SIGNOFF_MAKE) top-final
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/ime_lane.toml --out $(SIGNOFF_OUT)/ime_lane -j $(SIGNOFF_THREADS) || echo signoff-ime_lane >> $(SIGNOFF_FAILED)

@@ -173,27 +173,87 @@ Placement and power
 Hand-off views
 ==============
 
-These views will be delivered for the top, with the lane's views for
-reference. None has been built yet.
+Every hand-off view of the top and of the lane is written again by ``make
+handoff`` from the level's final database, into one folder a level under
+``HANDOFF_DIR`` (``build/handoff`` unless given). No view is committed. The
+target stops with an error when a source database or any view is missing or
+empty, and it writes ``MANIFEST.txt`` with each view's size and sha256, the
+commit of the work tree and the paths of the source databases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 30 38 18
 
    * - View
-     - Content
+     - File (``ime_top`` and ``ime_lane``)
+     - Made from 6_final of the level by
+     - Estimate
    * - GDS
-     - layout of the top with the eight placed lanes
+     - ``LEVEL.gds``
+     - the flow's 6_final.gds, copied
+     - no
    * - LEF
-     - abstract with pins, obstructions and the keep-out
-   * - Liberty
-     - timing model at the slow and fast corners in func mode
+     - ``LEVEL.lef``
+     - write_abstract_lef -bloat_occupied_layers
+     - no
    * - netlist
-     - Verilog netlist after routing
+     - ``LEVEL.v``
+     - write_verilog, without taps, fill and decaps
+     - no
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - write_timing_model, one session a corner
+     - top: every arc through a bank
    * - SPEF
-     - extracted parasitics
+     - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extract_parasitics, one session a corner
+     - no
    * - SDC
-     - constraints for func and shift mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - write_sdc after reading the mode's constraints
+     - no
 
-The SRAM Liberty is characterized at the typical corner only, so every figure
-that rests on it is an estimate and is marked as one.
+Each corner's Liberty is written in a session that holds only that corner's
+cell libraries, because with several corners loaded the fast view gets the
+slow clock-to-output and hides hold misses in the chip. The top reads the
+lanes through the lane's own views of the same corner and the banks through
+the typical-only fakeregfile_128x64 Liberty of the platform, so every top
+arc through a bank is an estimate at all three corners. The views carry no
+driving cell at their inputs. The lane's clk_core pin is characterized at
+the edge of the top's tap buffer (18, 13 and 11 ps), and the top's inputs at
+an ideal edge, so the chip's own clock and input drivers come on top.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are identical apart from their date line. The SDC files are flat: each holds
+the clocks, budgets and exceptions of one mode as read at the slow corner on
+the routed tree, with every port budget referred to the register that the
+constraints choose there.
+
+We built the current views with ``make handoff
+LANE_WORK=build/flow/ime_lane TOP_WORK=build/flow/ime_top_c8
+HANDOFF_DIR=build/handoff_h9 NUM_CORES=2``, work tree on top of 79c0a80. The
+top is the routed top of the closure build (*Top, closure rebuild*), which is
+not yet signed off, so the top's views and every figure read from them are
+those of an unsigned database. The lane is the signed-off lane of the closure
+rebuild. In that run the fast view's clock-to-output was below the slow
+view's on every arc we looked at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top output, cell_rise at 2.88 fF
+     - slow
+     - fast
+   * - reg_rdata[0] from cfg_clk
+     - 1079.4 ps
+     - 617.5 ps
+   * - axi_rdata[0] from clk_core
+     - 833.5 ps
+     - 540.1 ps
+
+Note that one cell of the routed top, the copy of the cfg_clk mux made by
+timing repair (``clone_1_u_cfg_clock_mux/u_mux``), has a slash in its flat
+name. Reading the SPEF back gives 19 warnings on it, and the top's Liberty
+was written with those connections unannotated. The manifest lists such
+warnings for each corner.
