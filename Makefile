@@ -50,6 +50,10 @@ include scripts/picture.mk
 # and stop at the first failure. The sign-off runs and the checks after them
 # all run, and the target fails at the end if any of them failed.
 #
+# The floorplan checks of both levels run here, after placement. CI checks
+# the lane's only, since a top floorplan needs the top's synthesis and the
+# lane's views, which would take CI well past 20 minutes.
+#
 # Each top ECO round reads parasitics extracted after the last routing, so
 # top-final runs after the route and after every round. The taps are
 # balanced before the hold rounds, which would otherwise repair against a
@@ -64,6 +68,7 @@ SIGNOFF_MEASURE  = STAGE=6_final MEASURE_LANE_SPEF=$(LANE_RESULTS)/6_final.spef 
 signoff:
 	$(SIGNOFF_MAKE) lane-synth lane-floorplan
 	$(SIGNOFF_MAKE) lane-place
+	$(SIGNOFF_MAKE) lane-check
 	$(SIGNOFF_MAKE) lane-cts
 	$(SIGNOFF_MAKE) lane-grt
 	$(SIGNOFF_MAKE) lane-route
@@ -73,6 +78,7 @@ signoff:
 	$(SIGNOFF_MAKE) lane-abstract LANE_VIEW_SOURCE=6_final
 	$(SIGNOFF_MAKE) top-synth top-floorplan
 	$(SIGNOFF_MAKE) top-place
+	$(SIGNOFF_MAKE) top-check
 	$(SIGNOFF_MAKE) top-cts
 	$(SIGNOFF_MAKE) top-grt
 	$(SIGNOFF_MAKE) top-route

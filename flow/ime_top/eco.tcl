@@ -53,12 +53,22 @@ if {$step eq "route"} {
 if {$step eq "route_attempt"} {
   read_db $results/5_2_route_eco_placed.odb
   set block [ord::get_db_block]
+  set destroyed 0
   foreach name [stripped_nets $strip_list] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  utl::info FLW 943 "Attempt strips $destroyed listed nets; $unrouted signal nets are without wires and routed again."
   read_guides $results/5_2_route_eco.guide
   set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -66,8 +76,16 @@ if {$step eq "route_attempt"} {
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {$failed} {
+    # The error itself carries only its number (DRT-1231), so the pins are
+    # read from the logged message.
     set f [open $strip_list a]
+    set pins {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+    foreach pin $pins {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL"} {
         set iterm [$block findITerm [string map {\\ {}} $pin]]
@@ -162,7 +180,7 @@ proc place_new_cells {block old_cells} {
   check_placement -verbose
 }
 
-proc release_touched_nets {block old_cells} {
+proc changed_cells {block old_cells} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -174,13 +192,45 @@ proc release_touched_nets {block old_cells} {
     }
     lappend changed $inst
   }
+  return $changed
+}
 
-  # NEIGHBOURS
-  # A pin that a new or moved cell now stands beside can lose the access
-  # point its old wire used (DRT-1231 late in the route, on a scan enable
-  # pin of an untouched register). Every net with a pin on a standard cell
-  # within one row height of a changed cell is therefore routed again, scan
-  # enable and reset nets included.
+proc release_touched_nets {block old_cells} {
+  set changed [changed_cells $block $old_cells]
+  set near {}
+  if {$::strip_neighbours} {
+    set near [cells_beside $block $changed]
+  }
+
+  set touched {}
+  foreach inst [concat $changed [dict values $near]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 934 "[llength $changed] cells new, resized or moved, [dict size $near] cells beside them, [dict size $touched] nets stripped."
+  return [dict size $touched]
+}
+
+# NEIGHBOURS
+# A pin that a new or moved cell now stands beside can lose the access point
+# its old wire used (DRT-1231 late in the route, on a scan enable pin of an
+# untouched register). With ECO_STRIP_NEIGHBOURS=1, every net with a pin on a
+# standard cell within one row height of a changed cell is routed again. It
+# is off by default, because on the routed top a round of 5,208 changed cells
+# then stripped 26,762 nets and its detailed route took as long as a full
+# one. The route step strips the nets that DRT-1231 names instead.
+set strip_neighbours [expr {[info exists ::env(ECO_STRIP_NEIGHBOURS)] ? $::env(ECO_STRIP_NEIGHBOURS) : 0}]
+proc cells_beside {block changed} {
   set halo [[[lindex [$block getRows] 0] getSite] getHeight]
   set bin_size [expr {20 * $halo}]
   set bins {}
@@ -217,24 +267,7 @@ proc release_touched_nets {block old_cells} {
       }
     }
   }
-
-  set touched {}
-  foreach inst [concat $changed [dict values $near]] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 934 "[llength $changed] cells new, resized or moved, [dict size $near] cells beside them, [dict size $touched] nets stripped."
-  return [dict size $touched]
+  return $near
 }
 
 set block [ord::get_db_block]
@@ -270,14 +303,63 @@ release_touched_nets $block $old_cells
 global_route -end_incremental
 
 # SLEW AGAIN, THEN HOLD
-# Hold repair runs without -allow_setup_violations, so that it takes no
-# setup slack that an endpoint does not have to spare.
-global_route -start_incremental
-repair_design -slew_margin 40 -verbose
+# The 40% pass is held to the nets with a pin on a cell that the first pass
+# added, resized or moved, which are timed from placement estimates, and to
+# the nets still over the limit. Every other net is marked dont_touch for it
+# and freed after it. Over the whole design, the same pass inserted 1,898
+# buffers in the shift round, nearly all on nets that the SPEF put within
+# the limit.
+proc over_slew_nets {block} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
+    if {$net eq "NULL" && [$block findBTerm $pin] ne "NULL"} {
+      set net [[$block findBTerm $pin] getNet]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && [dict size $nets] == 0} {
+    utl::error FLW 946 "[sta::max_slew_violation_count] slew violations, but none read from the report."
+  }
+  return $nets
+}
 
-# Hold repair can stop with RSZ-3009 where it finds no load to buffer ahead
-# of on a net. That net is then held and the repair runs again from where it
-# stopped, at most a few times.
+global_route -start_incremental
+set repaired_nets [over_slew_nets $block]
+utl::info FLW 945 "[dict size $repaired_nets] nets over the slew limit after the first pass."
+foreach inst [changed_cells $block $old_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set repaired_nets [$net getName] 1
+    }
+  }
+}
+set held_for_slew {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![dict exists $repaired_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_for_slew $net
+  }
+}
+utl::info FLW 944 "Second slew pass on [dict size $repaired_nets] nets, [llength $held_for_slew] nets held."
+repair_design -slew_margin 40 -verbose
+foreach net $held_for_slew {
+  $net setDoNotTouch 0
+}
+
+# Hold repair runs without -allow_setup_violations, so that it takes no
+# setup slack that an endpoint does not have to spare. It can stop with
+# RSZ-3009 where it finds no load to buffer ahead of on a net. That net is
+# then held and the repair runs again from where it stopped, at most a few
+# times.
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {repair_timing -hold -hold_margin 10 -verbose} message]

@@ -36,6 +36,10 @@ top-route:
 ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 ECO_MODE ?= shift
 
+# Only nets with a pin on a new, resized or moved cell lose their wires.
+# ECO_STRIP_NEIGHBOURS = 1 strips every net of the cells beside them too.
+ECO_STRIP_NEIGHBOURS ?= 0
+
 # The detailed route takes about 25 GB, so it waits until 32 GB are free on
 # the shared machine.
 ECO_ROUTE_MEMORY_GB ?= 32
@@ -47,6 +51,7 @@ top-eco:
 	mkdir -p $(TOP_WORK)/reports/asap7/ime_top/base
 	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
 		WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) ECO_MODE=$(ECO_MODE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+		ECO_STRIP_NEIGHBOURS=$(ECO_STRIP_NEIGHBOURS) \
 		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl > $(TOP_WORK)/eco_$(ECO_MODE).log 2>&1
 	while [ $$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $(ECO_ROUTE_MEMORY_GB) ]; do \
 		echo "top-eco: waiting for $(ECO_ROUTE_MEMORY_GB) GB of free memory"; sleep 60; \
