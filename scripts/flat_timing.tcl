@@ -185,6 +185,25 @@ foreach delay {max min} {
       dict set total $clock_name [expr {[dict exists $total $clock_name] ? [dict get $total $clock_name] + $slack : $slack}]
     }
   }
+  # Hold misses by level and pin, so that misses at D pins that scan_en
+  # deselects in shift mode read apart from those at the scan inputs.
+  if {$delay eq "min"} {
+    set kinds {}
+    dict for {endpoint entry} $endpoints {
+      if {[lindex $entry 0] >= 0} {
+        continue
+      }
+      if {[string first / $endpoint] < 0} {
+        dict incr kinds "top port"
+        continue
+      }
+      set level [expr {[regexp {^u_lane\d/} $endpoint] ? "lane" : "top"}]
+      dict incr kinds "$level [lindex [split $endpoint /] end]"
+    }
+    foreach kind [lsort [dict keys $kinds]] {
+      puts [format "hold misses at %-16s %6d" $kind [dict get $kinds $kind]]
+    }
+  }
   foreach clock_name [lsort [dict keys $worst]] {
     lassign [dict get $worst $clock_name] slack endpoint
     set tns [expr {[dict exists $total $clock_name] ? [dict get $total $clock_name] : 0.0}]

@@ -1,4 +1,7 @@
-BENCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Taken while this file is read: a later include would change the last name.
+ifndef BENCH_ROOT
+BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
 BENCH_BUILD ?= $(BENCH_ROOT)/build/bench
 BENCH_THREADS ?= 4
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell

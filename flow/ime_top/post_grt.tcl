@@ -17,7 +17,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
   -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
 
-repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+# The flow leaves scan_en free and times it against scan_clk, which both
+# sign-off modes hold constant. Its hold checks at the SE pins are false in
+# both. On the global routes the repair's worst endpoint stayed at a reset
+# relay's SE pin (-139 ps) through 530 iterations, and its total had not
+# moved for the last 20 when the stage was stopped, so they are left out of
+# this pass, and the pass is bounded. The exception stays in this stage's
+# constraints, which the later stages only report with; the ECO rounds and
+# sign-off read the modes' own.
+set_false_path -hold -from [get_ports scan_en]
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -max_iterations 300
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

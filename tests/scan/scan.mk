@@ -1,4 +1,7 @@
-SCAN_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+# Taken while this file is read: a later include would change the last name.
+ifndef SCAN_ROOT
+SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
 SCAN_BUILD ?= $(SCAN_ROOT)/build/scan
 SCAN_THREADS ?= 2
 SCAN_OPENROAD ?= openroad

@@ -124,8 +124,8 @@ Open:
 The project needs the `signoff` command installed on the machine: it is the
 project's sign-off, and only its `SIGNOFF PASS` counts as signed off. It also
 needs Yosys (with `read_slang`), OpenROAD and OpenROAD-flow-scripts with the
-ASAP7 platform (`FLOW_HOME`), Verilator, Icarus Verilog, Python 3 with pytest,
-and rumur for the protocol models.
+ASAP7 platform (`FLOW_HOME`), KLayout for the layout picture, Verilator, Icarus
+Verilog, Python 3 with pytest, and rumur for the protocol models.
 
 ## Use
 
@@ -136,10 +136,12 @@ and rumur for the protocol models.
 | `make bench` | every run of the top-level testbench |
 | `make unit` | the unit benches |
 | `make lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-abstract` | the lane from synthesis to GDS and its views (`LANE_VIEW_SOURCE=6_final`) |
-| `make top-floorplan top-place top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views` |
+| `make top-floorplan top-place top-check top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views`; `top-check` holds the top's floorplan (keep-out on every layer, macro orientation, pin sides, channels, port buffers, routing layers) and runs in `make signoff`, not in CI, because a top floorplan needs the top's synthesis and the lane's views |
 | `make top-eco ECO_MODE=shift\|func ECO_SPEF=...` | a repair round on the routed top (slew, then hold of one mode), rerouted, before `top-final` |
 | `make top-tap-balance` | the taps balanced again on extracted parasitics after routing |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts; fails when any fails |
+| `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode) and a manifest, into `build/handoff` |
+| `make top-picture` | the layout picture of the routed top (lanes, banks, keep-out and clock spine) |
 | `make scan-lane scan-top scan-selftest` | the scan shift simulation on the flow's netlists |
 | `make measure-lane measure-top flat-timing` | clock insertion, skew, rx spreads and SLVT share, and flat timing across the hierarchy |
 | `make check-shift-inputs check-shift-inputs-selftest` | proof on the layout that the inputs held in shift mode reach only deselected scan D pins, and its self-test |
