@@ -114,3 +114,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_tracks.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_grt.tcl
+export GRT_REPAIR ?= 1
