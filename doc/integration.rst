@@ -17,8 +17,10 @@ Clocks
 - clk_core at 1.0 GHz to the pin at the north centre. Inside the block the
   insertion is planned at 520 ps at the slow corner (port and root mux 80 ps,
   spine 220 ps, tap 40 ps, lane 180 ps), within the specification's limit of
-  600 ps. No run has produced that figure yet (the first routed top measured
-  890.8 ps), and the Liberty model will carry the figure of the routed
+  600 ps. The routed top of the spine build measured 627.2 ps at SS and
+  417.6 ps at FF, with a skew of 108.2 and 85.6 ps over top and lanes
+  (*Top, spine on its own layers*), so the figure at SS is not met yet. The
+  Liberty model of the hand-off views carries the figure of the routed
   block.
 - rx0_clk to rx7_clk, each the forwarded 400 MHz clock of one PHY slice, to
   the pin under its lane. The clock must run freely while the slice is trained,
@@ -158,8 +160,9 @@ This is a known weakness of this release.
 Placement and power
 ===================
 
-- The block outline is at most 190,000 um², planned at about 1,331 by 141 um,
-  routed on M1 to M7. The exact outline comes with the LEF.
+- The block outline is 1296.16 by 139.32 um (180,580 um², against the
+  specification's 190,000 um²), routed on M1 to M7. The LEF of the hand-off
+  views carries it.
 - A 60 by 50 um keep-out at the centre of the south edge is left for the memory
   PLL that feeds the PHY row. The block places and routes nothing there.
 - Each lane's receive pins sit under the centre of the lane. Every port has
@@ -167,7 +170,11 @@ Placement and power
   below its lane, the same cell for the clock and the data.
 - The block's power straps are on M7, where the chip grid connects. The
   specification's static IR-drop limit is 3% per rail, counting 2 mW for each
-  of the 16 SRAMs.
+  of the 16 SRAMs. By sign-off, with ideal supplies on the M7 straps, the
+  routed top of the closure build dropped 0.76% (5.3 mV, the SRAMs at 2 mW
+  each and each lane at its own 8.9 mW) and the signed-off lane 0.18%
+  (1.2 mV), 0.94% together. The chip's own grid down to the M7 straps comes
+  on top of that, within the rest of the 3%.
 
 
 Hand-off views

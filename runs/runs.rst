@@ -186,6 +186,16 @@ global router's overflow for later ones.
      - 0 (detailed route)
      - 180,580 um² die
 
+   * - `top_spine`_ (spine on M6 and M7, no repair on the global routes)
+     - abdde22 RTL, 921aef6 flow
+     - GDS
+     - -229.7 (flow, extracted)
+     - -8,972
+     - -149.6 (shift, SS)
+     - 0
+     - 0 (detailed route)
+     - 180,580 um² die
+
 .. _lane_placement: lane_placement.rst
 .. _top_placement: top_placement.rst
 .. _lane_route: lane_route.rst
@@ -193,6 +203,7 @@ global router's overflow for later ones.
 .. _lane_route_v2: lane_route_v2.rst
 .. _lane_closure: lane_closure.rst
 .. _top_closure: top_closure.rst
+.. _top_spine: top_spine.rst
 
 Function runs are recorded in `function.rst <function.rst>`_, coverage and
 mutants in `coverage.rst <coverage.rst>`_, the scan shift simulation in

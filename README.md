@@ -15,28 +15,25 @@ notes for the chip team are there too.
 
 ## Status
 
-The lane is signed off: its recording sign-off run on the closure build ends
-in SIGNOFF PASS (27 checks). The top is not. The closure RTL (8 S-boxes,
-reset relay tree, result relays, scan_out gates) is frozen at abdde22 and
-passes the bench, the unit benches, coverage and mutants; the top was built
-again on it and on the new lane, with a buffer beside every port, the relay
-spots, the new spine and lockup latches, and routed without violations (see
-the top closure record); its recording sign-off run passes 24 checks. What is
-open is listed below and in `signoff/pending`.
-
-## Targets and measured results
-
-![The routed lane](runs/ime_lane_routed.png)
-
-The routed lane of an earlier build (run lane_route): the receive region
-with its own capture tree at the centre of the south edge, the pins to the
-top on the north edge.
+The lane is signed off: its recording sign-off run on the closure build
+ends in SIGNOFF PASS (27 checks). The top is not signed off. The closure RTL
+(8 S-boxes, reset relay tree, result relays, scan_out gates) is frozen at
+abdde22 and passes the bench, the unit benches, coverage and mutants. After
+the closure build (run record top_closure), the top was built again on the
+same RTL (flow of 921aef6, run record top_spine): this spine build routes
+the clock spine on M6 and M7 and repairs hold after the tree, which the
+closure build did not. What is open is listed
+below and in `signoff/pending`. Release 1.0 has not been made.
 
 ![The routed top](runs/ime_top_routed.png)
 
-The routed top of the closure build (run top_closure, abdde22 RTL, fce058a
-flow): the lane row on the south edge with the keep-out between lanes 3 and
-4, each bank pair above its lane, and the M7 straps over the logic band.
+The routed top of the spine build (run top_spine, abdde22 RTL, 921aef6 flow),
+drawn by `make top-picture`: the eight lanes (blue) along the south edge with
+the keep-out (hatched) between lanes 3 and 4, each lane's bank pair (orange)
+above it, and the clk_core spine (red) from the root at the north centre to
+one tap above each lane's clock pin. Straps and signal wiring are left out.
+
+## Targets and measured results
 
 Figures name their run record under `runs/` and the commit the work tree sat
 on. Top-level figures rest on the lane's routed timing views and on the
@@ -50,22 +47,26 @@ measured" means no run has produced the figure yet.
 | lane cells | about 33,000 planned (8 S-boxes) | 32,075 synthesized | lane closure record, abdde22 |
 | clk_core insertion, lane | 180 ps budget | 178.6 ps at SS, 111.6 ps at FF, routed and extracted, before the ECO round | lane closure record, 5578dd4 |
 | clk_core skew, lane | 100 ps | 35.2 ps at SS, 26.5 ps at FF (without derate; derated spread 62.8 / 41.6 ps) | lane closure record, 5578dd4 |
-| rx_clk insertion, lane | 200 ps | 160.8 ps at SS, 98.3 ps at FF; from the top's ports 192.7 ps at SS (each lane, global route) | lane closure record; top closure record |
+| rx_clk insertion, lane | 200 ps | 160.8 ps at SS, 98.3 ps at FF at the lane | lane closure record |
 | rx capture spread | 30 ps | 3.8 ps at SS, 3.4 ps at FF | lane closure record |
-| rx pin-to-D spread | 60 ps | 15.9 ps at SS, 8.1 ps at FF at the lane; 20.9 ps from the top's ports | lane closure record; top closure record |
+| rx pin-to-D spread | 60 ps | 15.9 ps at SS, 8.1 ps at FF at the lane | lane closure record |
 | lane utilization | 52% | 47.0% routed (cells over core, taps and fill left out) | lane closure record |
-| release latency (bench) | 20 cycles | 19 cycles | bench latency run, abdde22 |
+| release latency (bench) | 20 cycles | 19 cycles, worst over the rx phase sweep on every lane | bench latency run, abdde22 |
 | line cycles (bench) | 110 cycles with 8 S-boxes (55 scaled to 16) | 100 cycles | bench workload run, abdde22 |
+| static IR drop | 3% per rail | top 0.76% (5.3 mV, SRAMs at 2 mW each), lane 0.18% (1.2 mV), 0.94% together | top sign-off of the closure build, runs/signoff/ime_top_run.txt; lane sign-off |
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
-| clk_core setup at SS, top | 1.0 GHz | +3.0 ps placed (within 5%); -41.6 ps after the tree | top closure record |
-| clk_core setup at SS, top, routed | 1.0 GHz | -238.6 ps by sign-off (133 endpoints in the request intake) | top sign-off, runs/signoff/ime_top_run.txt |
-| hold, top, routed | 0 ps | -54.4 ps func FF, -25.2 ps reg_rdata output FF, -135.6 ps shift SS, by sign-off | top sign-off |
-| clk_core insertion, top and lanes | 600 ps | 777.2 ps at SS (fails), 539.7 ps at FF, routed and extracted | top closure record |
-| clk_core skew, top and lanes | 100 ps | 160.3 ps at SS, 135.7 ps at FF without derate (fails); derated spread 247.5 / 194.5 ps | top closure record |
-| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.1 to 22.1 ps SS, 10.6 to 11.2 ps FF | top closure record |
-| SLVT share, top | 32% | 1.1% (588 of 53,332 cells) | top closure record |
-| sign-off, top | SIGNOFF PASS | not signed off: 24 checks pass; slack, clocks and electrical open and drc failed (rows of `signoff/pending`) | top sign-off, runs/signoff/ime_top_run.txt, b4f1049 |
+| clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
+| clk_core setup at SS, top, routed | 1.0 GHz | -229.7 ps by the flow's timing, routed without repair on the global routes; +3.3 ps at global route on a second routing of the same tree with that repair | top_spine, 921aef6 |
+| hold, top, routed | 0 ps | -16.2 ps func FF, -14.6 ps reg_rdata output FF, -149.6 ps shift SS, by the flow's timing | top_spine, 921aef6 |
+| clk_core insertion, top and lanes | 600 ps | 627.2 ps at SS (fails by 27 ps), 417.6 ps at FF, routed and extracted | top_spine, 921aef6 |
+| clk_core skew, top and lanes | 100 ps | 108.2 ps at SS (fails), 85.6 ps at FF without derate; derated spread 183.9 / 134.4 ps | top_spine, 921aef6 |
+| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_spine, 921aef6 |
+| SLVT share, top | 32% | 1.0% (595 of 60,185 cells) | top_spine, 921aef6 |
+| sign-off, top | SIGNOFF PASS | not signed off; the closure build's recording run passed 24 checks with slack, clocks, electrical open and drc failed (rows of `signoff/pending`); the spine build's run had not ended at this commit | top sign-off, runs/signoff/ime_top_run.txt, b4f1049 |
+
+The routed lane of an earlier build (run lane_route) is drawn in
+`runs/ime_lane_routed.png`.
 
 ## Closed and open
 
@@ -73,51 +74,50 @@ Closed in the closure round: SBOX_COUNT 8 with the 114 ns return contract
 and its early-return cases in the bench; the reset relay tree, the lane
 result relays and the scan_out gates in RTL, with unit benches that catch
 every earlier mutant survivor and the sign-off tool's bench, coverage and
-mutants checks passing; the lane rebuilt without its clk_core mux, with
-clock gates at the last level of its tree (178.6 ps routed at SS against the
-180 ps budget), lockup latches and the reset bypass out of its flow's reset
-bound, and signed off; a buffer beside every top port, each receive buffer
-under its lane pin (the rx figures pass from the top's ports on every lane);
-lockup latches at the top; the scan shift simulation through the new
-chains; the top routed on the new lane without violations inside its die
-goal; an ECO stage that strips every net near a changed cell and retries on
-DRT-1231 (no DRT-1231 has come up to exercise the retry), and `make
-signoff`; flat timing accepts the relay exception (0 constraint warnings).
+mutants checks passing; the lane rebuilt and signed off; a buffer beside
+every top port, each receive buffer under its lane pin (the rx figures pass
+from the top's ports on every lane at both corners); lockup latches at the
+top; the top's die within its goal; the spine routed on M6 and M7 under a
+rule the deck allows (spine build); hold repair after the tree that runs;
+repair of slew and setup on the global routes; a routed ECO stage that
+strips only what changed and retries on DRT-1231; `make handoff`, `make
+top-picture` and `make signoff` (the last not run end to end).
 
-Open:
+Open, on the spine build (top_spine record) unless said otherwise:
 
-- Top setup at SS, -238.6 ps by sign-off on 133 endpoints in the request
-  intake (lane allocation into the line-interval timers), and -21.7 ps of
-  recovery on core_rst_n into its synchronizer across the die.
-- Top hold, -54.4 ps in functional mode at FF and -135.6 ps in shift mode at
-  SS, and the register port's read data output hold (-25.2 ps at FF). The
-  ECO stage repairs these on the routed database; its round on this
-  database had not finished when this was written.
-- clk_core insertion 777.2 ps at SS against 600 ps and skew 160.3 ps against
-  100 ps. The lanes' pins are reached 480 to 550 ps after the port against
-  the 340 ps budget for port, mux, spine and tap, because the spine's trunk
-  is routed on M4 and M5 at single width: the global router has one layer
-  range for all clock nets, and held to M6 and M7 it took the register
-  trees there too and stayed in overflow. The tap balance stage was not run
-  on this database. Port registers sit 66.3 ps from the mean (50 ps), and 9
-  clock pins exceed 60 ps of slew at TT.
-- DRC: 8 markers of M6.W.3 at the spine root, where the spine's
-  double-width rule gives vertical M6 shapes an even multiple of the
-  minimum width, which the deck forbids.
-- Slew: 611 pins over 0.32 ns at SS, the worst on the scan_en buffer chain,
-  which the repair built as a chain of about 60 buffers across the die.
-- Flat timing on the routed top: functional SS equals sign-off's setup
-  (-238.6 ps); shift hold reads -186.2 ps at FF inside the lanes (rx to
-  clk_core synchronizer inputs, clocked through the top's scan_clk tree and
-  the spine). The lanes' views carry no arc at their reset pins, so the
-  removal checks of the lanes' reset synchronizers in shift mode are seen
-  by flat timing only.
+- clk_core insertion 627.2 ps at SS against 600 ps, and skew 108.2 ps
+  against 100 ps; both pass at FF (417.6 and 85.6 ps). The top's register
+  trees spread over 108 ps without derate, while the lanes' registers sit
+  within 54 ps of each other; the tap balance stage was not run.
+- Setup at SS, -229.7 ps in the request intake by the flow's timing, since
+  this build was routed without the repair on the global routes. The same
+  tree, routed again with that repair, reads +3.3 ps at global
+  route; its detailed route had not ended at this commit.
+- Hold: -16.2 ps in functional mode and -14.6 ps at the reg_rdata outputs at
+  FF, -124.6 ps at reg_rdata at SS, and -149.6 ps in shift mode at SS, by
+  the flow's timing; no routed ECO round was run on this build.
+- Slew: the scan_clk tree's root net reads 1.73 ns, since the tree builder's
+  long-wire repair, which split every spine segment, was left out; other
+  long nets are repaired on the global routes only with `GRT_REPAIR=1`.
+- Port skew and clock-pin slew (sign-off clocks), and DRC on the new spine
+  rule, wait for the spine build's sign-off run.
+- Flat timing, the scan shift simulation and `make handoff` have not been
+  run on the spine build.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
   integration note for the write path).
-- `make signoff` has been dry-run and run in parts, not end to end. Its
-  scan shift step passes on the routed databases (top 112 checks, lane 26).
+- The copy of the cfg_clk mux made by timing repair has a slash in its flat
+  name, and SPEF read back warns on it (19 warnings); the top's Liberty
+  views are written with those connections unannotated.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs SIGNOFF PASS at both levels from
+`make signoff` on a clean checkout and `signoff run ... --release` at each
+level, and the top is still open on the items above. `make signoff` has been
+run in parts on this machine, not end to end. When it is made, this section
+will name the release commit and its run record under `runs/`.
 
 ## Tools
 
