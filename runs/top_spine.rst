@@ -19,9 +19,16 @@ Reading the closure build's logs and its sign-off paths gave these causes,
 each fixed in the flow before this build:
 
 - The tree builder's repair of long clock wires (``-repair_clock_nets``)
-  found 9 long wires on the M5 estimate, all of them spine nets, and put 24
-  buffers on them. The spine from the port to a tap then had about twice
-  its planned stages. The repair is left out now.
+  found 9 long wires on the M5 estimate and put 24 buffers on them, several
+  on the spine's segments, so that the spine from the port to a tap had
+  about twice its planned stages. The repair is left out now. It had also
+  buffered the roots of the scan_clk tree and of the cfg_clk mux copy, which
+  this build leaves at 1.35 and 1.71 ns of slew (sign-off, below). After
+  this build, the tree stage repairs long clock wires of 250 um and more
+  itself (``repair_clock_nets -max_wire_length 250``, in post_cts.tcl). Run
+  on this build's tree database as a probe, that buffered four nets of the
+  scan_clk and cfg_clk trees (13 buffers) and none of the spine's; no build
+  has been made with it yet.
 - The global router put the spine's trunk on M4 and M5 at single width. The
   spine is now routed in an OpenROAD session of its own with the clock layer
   range set to M6 and M7 (39 nets, 2,383 um on the closure database, 8 s),

@@ -189,7 +189,7 @@ foreach branch $::clock_branches {
 }
 # The builder's repair of long clock wires is left out: on the estimated M5
 # wire it cut each 195 um spine segment into two or three, which doubled the
-# spine's stages, and it found no long wire elsewhere.
+# spine's stages. post_cts.tcl repairs the other long clock roots.
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
   -no_insertion_delay -clk_nets $clock_nets]

@@ -18,6 +18,14 @@ if {[llength $mux_copy_nets]} {
   utl::info FLW 925 "Clock mux copies given a tree: $mux_copy_nets."
 }
 
+# LONG CLOCK ROOTS
+# The builder's own repair of long clock wires is off (clock_spine.tcl), so
+# the roots of the scan_clk tree and of the cfg_clk mux copies, which run
+# from their port buffers across the die, are repaired here. At 250 um no
+# spine segment is touched: on the spine build's tree this buffered four
+# nets of the scan_clk and cfg_clk trees and none of the spine's.
+repair_clock_nets -max_wire_length 250
+
 source $::env(PROJECT_ROOT)/flow/ime_top/bank_clocks.tcl
 source $::env(PROJECT_ROOT)/flow/ime_top/clock_balance.tcl
 if {[info exists ::env(CLOCK_LEAF_BALANCE)] && $::env(CLOCK_LEAF_BALANCE)} {
