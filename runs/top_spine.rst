@@ -263,3 +263,60 @@ global routes (``make top-timing STAGE=5_1_grt``) clk_core setup reads
 +3.3 ps at SS, against -292.9 ps without the repair, and hold at SS is met;
 the clock figures are those of the first routing. Its detailed route was
 started at 8 threads once the first one had ended.
+
+Flat timing and scan shift
+==========================
+
+``make flat-timing`` on the spine build's final netlists and the flow's
+SPEF (both levels, lane from its final database), each mode and corner in a
+session of its own, read the constraints with 0 warnings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Hold misses by pin
+   * - func, SS
+     - -229.7 ps clk_core, -46.7 ps cfg_clk
+     - met
+     - none
+   * - func, FF
+     - met
+     - -95.2 ps (reg_rdata[24] output), -16.2 ps clk_core
+     - 53 top D pins, 30 top outputs
+   * - shift, SS
+     - met
+     - -331.5 ps (u_lane4 rx reset synchronizer, removal)
+     - 126 lane D, 16 lane RESETN, 3 top D, 6 top SI
+   * - shift, FF
+     - met
+     - -213.4 ps (the same pin)
+     - 430 lane D, 14 lane RESETN, 5 top D, 20 top SI
+
+In functional mode flat timing and sign-off agree: setup -229.7 ps at SS,
+and at FF 53 clk_core hold endpoints (-16.2 ps) and 30 reg_rdata outputs
+(-95.2 ps) by both. In shift mode the top's own misses agree as well (25 at
+FF by both). What flat timing adds are misses inside the lanes, which the
+top's sign-off reads through the lanes' views and so cannot see:
+
+- D pins of lane registers (430 at FF). In shift mode scan_en deselects
+  every D pin, but the timer still checks them, and flat they see the
+  lane's two scan_clk entries apart: the receive side through the lane's
+  scan_clk pin, the core side through the top's clock mux, spine and tap.
+  The lane's own sign-off times the same D pins with scan_clk at both pins
+  at once, where they pass.
+- Removal at the reset pins of the lanes' rx reset synchronizers (14 at
+  FF, -213.4 ps): in shift mode the reset ports pass the synchronizers'
+  bypass to these pins, and the lanes' views carry no arc at their reset
+  pins, so only flat timing checks them.
+
+Shift-mode hold in flat timing is therefore not reconciled to a pass: the
+lane D-pin misses are checks on deselected inputs, and the removal misses
+at the rx reset synchronizers are real shift-mode checks that no level's
+sign-off sees.
+
+``make scan-top SCAN_STAGE=6_final`` on the spine build (work tree of
+7b28441) passed all 112 checks; the lane's 26 are those of its closure
+record, since the lane did not change.
