@@ -22,7 +22,8 @@ abdde22 and passes the bench, the unit benches, coverage and mutants. After
 the closure build (run record top_closure), the top was built again on the
 same RTL (flow of 921aef6, run record top_spine): this spine build routes
 the clock spine on M6 and M7 and repairs hold after the tree, which the
-closure build did not. What is open is listed
+closure build did not. Its sign-off run passes 25 checks and leaves slack,
+clocks and electrical open. What is open is listed
 below and in `signoff/pending`. Release 1.0 has not been made.
 
 ![The routed top](runs/ime_top_routed.png)
@@ -57,13 +58,13 @@ measured" means no run has produced the figure yet.
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
 | clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
-| clk_core setup at SS, top, routed | 1.0 GHz | -229.7 ps by the flow's timing, routed without repair on the global routes; +3.3 ps at global route on a second routing of the same tree with that repair | top_spine, 921aef6 |
-| hold, top, routed | 0 ps | -16.2 ps func FF, -14.6 ps reg_rdata output FF, -149.6 ps shift SS, by the flow's timing | top_spine, 921aef6 |
+| clk_core setup at SS, top, routed | 1.0 GHz | -229.7 ps by sign-off (147 endpoints), routed without repair on the global routes; +3.3 ps at global route on a second routing of the same tree with that repair | top_spine, 921aef6 |
+| hold, top, routed | 0 ps | by sign-off: -16.2 ps func FF (53 endpoints), -95.2 ps reg_rdata output FF (30), -160.9 ps shift SS (9), -93.8 ps shift FF (25) | top_spine, 921aef6 |
 | clk_core insertion, top and lanes | 600 ps | 627.2 ps at SS (fails by 27 ps), 417.6 ps at FF, routed and extracted | top_spine, 921aef6 |
 | clk_core skew, top and lanes | 100 ps | 108.2 ps at SS (fails), 85.6 ps at FF without derate; derated spread 183.9 / 134.4 ps | top_spine, 921aef6 |
 | rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_spine, 921aef6 |
 | SLVT share, top | 32% | 1.0% (595 of 60,185 cells) | top_spine, 921aef6 |
-| sign-off, top | SIGNOFF PASS | not signed off; the closure build's recording run passed 24 checks with slack, clocks, electrical open and drc failed (rows of `signoff/pending`); the spine build's run had not ended at this commit | top sign-off, runs/signoff/ime_top_run.txt, b4f1049 |
+| sign-off, top | SIGNOFF PASS | not signed off: the spine build's recording run passes 25 checks (drc clean on the windows run, crossings, recovery); slack, clocks and electrical open (rows of `signoff/pending`) | top_spine, runs/signoff/ime_top_run.txt, 921aef6 |
 
 The routed lane of an earlier build (run lane_route) is drawn in
 `runs/ime_lane_routed.png`.
@@ -89,20 +90,28 @@ Open, on the spine build (top_spine record) unless said otherwise:
   against 100 ps; both pass at FF (417.6 and 85.6 ps). The top's register
   trees spread over 108 ps without derate, while the lanes' registers sit
   within 54 ps of each other; the tap balance stage was not run.
-- Setup at SS, -229.7 ps in the request intake by the flow's timing, since
-  this build was routed without the repair on the global routes. The same
-  tree, routed again with that repair, reads +3.3 ps at global
-  route; its detailed route had not ended at this commit.
-- Hold: -16.2 ps in functional mode and -14.6 ps at the reg_rdata outputs at
-  FF, -124.6 ps at reg_rdata at SS, and -149.6 ps in shift mode at SS, by
-  the flow's timing; no routed ECO round was run on this build.
-- Slew: the scan_clk tree's root net reads 1.73 ns, since the tree builder's
-  long-wire repair, which split every spine segment, was left out; other
-  long nets are repaired on the global routes only with `GRT_REPAIR=1`.
-- Port skew and clock-pin slew (sign-off clocks), and DRC on the new spine
-  rule, wait for the spine build's sign-off run.
-- Flat timing, the scan shift simulation and `make handoff` have not been
-  run on the spine build.
+- Setup at SS, -229.7 ps in the request intake by sign-off, since
+  this build was routed without the repair on the global routes. Its tree,
+  routed again with that repair, reads +3.3 ps at global route (second
+  routing in the top_spine record).
+- Hold by sign-off: -16.2 ps in functional mode at FF (53 endpoints),
+  -95.2 ps at 30 reg_rdata outputs at FF, and -160.9 / -93.8 ps in shift
+  mode at SS / FF (9 / 25 endpoints); no routed ECO round was run on this
+  build.
+- Slew: the roots of the scan_clk tree and of the cfg_clk mux copy read
+  1.35 and 1.71 ns, since the tree builder's long-wire repair, which split
+  every spine segment, was left out; the tree stage repairs them from
+  7b28441, which no build has used yet.
+- Sign-off clocks: port registers 55.2 ps from the mean at SS (50 allowed)
+  and one clock pin at 85.4 ps of slew at TT (60 allowed). DRC is clean on
+  the windows that the deck ran (364 of 1,820).
+- Slew on 666 pins at SS by sign-off, the worst the two long clock roots
+  above.
+- Flat timing agrees with sign-off in functional mode; in shift mode it
+  also shows hold misses inside the lanes (deselected D pins, and removal at
+  the rx reset synchronizers, which the lanes' views carry no arc for). The
+  scan shift simulation passes on the spine build (112 checks). `make
+  handoff` has not been run on it.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
