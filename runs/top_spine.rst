@@ -261,8 +261,39 @@ from -977 ps to -52.0 ps (the flow-only scan_en path into lane 7), 70 slew
 violations left, the worst the scan_clk tree's root net above. On its
 global routes (``make top-timing STAGE=5_1_grt``) clk_core setup reads
 +3.3 ps at SS, against -292.9 ps without the repair, and hold at SS is met;
-the clock figures are those of the first routing. Its detailed route was
-started at 8 threads once the first one had ended.
+the clock figures are those of the first routing. Its first detailed
+route was stopped by the kernel's out-of-memory killer at 24 GB while the
+sign-off run worked beside it; the second took 62 minutes at 8 threads
+(peak 26.1 GB) and ended with 0 violations.
+
+Timing of this routing by the flow (``make top-timing STAGE=6_final``,
+extracted parasitics read back), beside the first routing's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First routing
+     - With repair on the global routes
+   * - clk_core setup, func, SS
+     - -229.7 ps, TNS -8,972 ps
+     - -39.9 ps (a key load input of lane 0), TNS -232 ps
+   * - cfg_clk setup, func, SS
+     - -46.7 ps
+     - +21.2 ps
+   * - clk_core hold, func, FF
+     - -16.2 ps
+     - -20.9 ps
+   * - cfg_clk hold, func (reg_rdata), SS / FF
+     - -124.6 / -14.6 ps
+     - -124.1 / -31.1 ps
+   * - hold, shift, SS / FF
+     - -149.6 / -87.1 ps
+     - -150.3 / -87.1 ps
+
+The repair on the global routes takes setup at SS from -229.7 to -39.9 ps,
+at the cost of about 30 minutes at the global route stage. No sign-off run,
+clock measurement or ECO round was made on this routing.
 
 Flat timing and scan shift
 ==========================

@@ -58,7 +58,7 @@ measured" means no run has produced the figure yet.
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
 | clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
-| clk_core setup at SS, top, routed | 1.0 GHz | -229.7 ps by sign-off (147 endpoints), routed without repair on the global routes; +3.3 ps at global route on a second routing of the same tree with that repair | top_spine, 921aef6 |
+| clk_core setup at SS, top, routed | 1.0 GHz | -229.7 ps by sign-off (147 endpoints), routed without repair on the global routes; -39.9 ps by the flow's timing on a second routing of the same tree with that repair | top_spine, 921aef6 |
 | hold, top, routed | 0 ps | by sign-off: -16.2 ps func FF (53 endpoints), -95.2 ps reg_rdata output FF (30), -160.9 ps shift SS (9), -93.8 ps shift FF (25) | top_spine, 921aef6 |
 | clk_core insertion, top and lanes | 600 ps | 627.2 ps at SS (fails by 27 ps), 417.6 ps at FF, routed and extracted | top_spine, 921aef6 |
 | clk_core skew, top and lanes | 100 ps | 108.2 ps at SS (fails), 85.6 ps at FF without derate; derated spread 183.9 / 134.4 ps | top_spine, 921aef6 |
@@ -92,8 +92,9 @@ Open, on the spine build (top_spine record) unless said otherwise:
   within 54 ps of each other; the tap balance stage was not run.
 - Setup at SS, -229.7 ps in the request intake by sign-off, since
   this build was routed without the repair on the global routes. Its tree,
-  routed again with that repair, reads +3.3 ps at global route (second
-  routing in the top_spine record).
+  routed again with that repair (second routing in the top_spine record),
+  reads -39.9 ps routed by the flow's timing (TNS -232 ps), with hold as
+  before; no sign-off run was made on it.
 - Hold by sign-off: -16.2 ps in functional mode at FF (53 endpoints),
   -95.2 ps at 30 reg_rdata outputs at FF, and -160.9 / -93.8 ps in shift
   mode at SS / FF (9 / 25 endpoints); no routed ECO round was run on this
