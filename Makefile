@@ -54,10 +54,12 @@ include scripts/picture.mk
 # the lane's only, since a top floorplan needs the top's synthesis and the
 # lane's views, which would take CI well past 20 minutes.
 #
-# Each top ECO round reads parasitics extracted after the last routing, so
-# top-final runs after the route and after every round. The taps are
-# balanced before the hold rounds, which would otherwise repair against a
-# clock that the balance then moves.
+# The top's routed ECO stage (tap balance, then a shift and a func repair
+# round, then one detailed route) reads parasitics extracted from the first
+# routing, so top-final runs before it and again after it. The tap balance
+# reads the lane's spread at the slow corner from make measure-lane, and
+# goes before the hold rounds, which would otherwise repair against a clock
+# that the balance then moves.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT      = $(PROJECT_ROOT)/build/signoff
 SIGNOFF_FAILED   = $(PROJECT_ROOT)/build/signoff_failed.txt
@@ -83,12 +85,10 @@ signoff:
 	$(SIGNOFF_MAKE) top-grt
 	$(SIGNOFF_MAKE) top-route
 	$(SIGNOFF_MAKE) top-final
-	$(SIGNOFF_MAKE) top-tap-balance
+	$(SIGNOFF_MAKE) measure-lane CORNER=slow $(SIGNOFF_MEASURE)
+	$(SIGNOFF_MAKE) top-eco
 	$(SIGNOFF_MAKE) top-final
-	$(SIGNOFF_MAKE) top-eco ECO_MODE=shift
-	$(SIGNOFF_MAKE) top-final
-	$(SIGNOFF_MAKE) top-eco ECO_MODE=func
-	$(SIGNOFF_MAKE) top-final
+	$(SIGNOFF_MAKE) top-tap-report
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/ime_lane.toml --out $(SIGNOFF_OUT)/ime_lane -j $(SIGNOFF_THREADS) || echo signoff-ime_lane >> $(SIGNOFF_FAILED)
 	signoff run signoff/ime_top.toml --out $(SIGNOFF_OUT)/ime_top -j $(SIGNOFF_THREADS) || echo signoff-ime_top >> $(SIGNOFF_FAILED)

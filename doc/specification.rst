@@ -640,7 +640,8 @@ tap above each lane's clk_core pin:
   three times the minimum width and twice the spacing. The deck forbids a
   width that is an even multiple of the minimum across either layer's
   direction (M6.W.3, M7.W.3), so the planned double width is not allowed.
-  The spine's buffers are BUFx16f LVT or larger.
+  The spine's buffers are BUFx16f or larger, built LVT and given their
+  SLVT flavour after detailed routing (below).
 - The global router keeps one layer range for every clock net that drives
   no register, so the spine is routed on its own with that range set to M6
   and M7, and its guides replace those of the full global route.
@@ -654,13 +655,27 @@ tap above each lane's clk_core pin:
   balanced to the lanes' mean register arrival, and no top register is
   clocked later than the latest lane register. The port registers on the east
   and north edges stay within 50 ps of that mean.
-- After detailed routing the taps are balanced again on extracted
-  parasitics, by resizing the tap buffers or adding delay at them only, so
-  that every lane's pin sees the same arrival.
+- After detailed routing the branches are balanced again on extracted
+  parasitics (the routed ECO stage's tap balance). A branch is what one tap
+  drives: the buffer beside a lane's clk_core pin, or the first buffer of a
+  register tree. First the spine's buffers take the SLVT flavour of their
+  cell, which has the same footprint and pins, so that no wire changes:
+  the routed spine build read all its register arrivals 35 ps earlier at
+  SS for it, where its latest register had been 28 ps over the insertion
+  limit (after derate). Then every branch whose earliest register lies
+  more than 85 ps (the stage's CLOCK_TRIM_SKEW) before the latest register
+  of all gets one buffer on its branch buffer's short output net, the cell
+  from a list of buffer sizes and thresholds that brings that register
+  nearest to the bound without taking the branch past the latest register.
+  A lane's registers are read from its pin's arrival and the lane's own
+  measured spread. No branch is made faster. The arrivals are read as make
+  measure-top reads them (SS, no derate, mean of late and early).
 
 The lane's rx_clk has a short tree of its own that feeds the capture flops in
 an exclusive region at the south edge, apart from the clk_core tree. Clock
-tree cells are LVT, because RVT cells would reach the insertion limit. The
+tree cells are LVT, because RVT cells would reach the insertion limit;
+the spine's are SLVT after the routed balance, and the balance's own
+buffers may be of any threshold. The
 insertion budget and the skew rule are given in `Clock insertion and skew`_.
 
 Every crossing between clocks is held to a maximum delay of 800 ps, which is
@@ -1182,7 +1197,7 @@ it:
      - 220 ps
      - about 577 um to lane 0's pin in three stages of about 195 um, trunk
        on M6 and drops on M7 under a triple-width double-spacing rule,
-       BUFx16f LVT or larger
+       BUFx16f or larger (SLVT after the routed balance)
    * - tap to lane clock pin
      - 40 ps
      - one buffer beside the pin, whose output slew the lane's views are

@@ -133,6 +133,28 @@ estimate_parasitics -placement
 # A sign-off SPEF divides its hierarchy with '|', which also finds the clock
 # mux clones whose own names hold a '/'.
 set spef $results/5_2_route_eco_source.spef
+
+# A later round of a stage (tap balance, then shift, then func, with one
+# detailed route at the end) starts from a database in which the rounds
+# before it have stripped nets of their wires. The SPEF's entries for those
+# nets describe wires that no longer exist, so they are dropped from a copy
+# of it and the nets keep their placement estimates.
+set wireless {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend wireless [$net getName]
+  }
+}
+if {[llength $wireless]} {
+  set f [open $results/5_2_route_eco_wireless.txt w]
+  puts $f [join $wireless "\n"]
+  close $f
+  puts [exec $::env(PYTHON) $::env(PROJECT_ROOT)/scripts/spef_drop_nets.py --spef $spef \
+    --nets $results/5_2_route_eco_wireless.txt --out $results/5_2_route_eco_source_kept.spef]
+  set spef $results/5_2_route_eco_source_kept.spef
+}
+utl::info FLW 947 "ECO source: [llength $wireless] signal nets without wires, timed from placement."
 sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -297,6 +319,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 937 "ECO: [llength $port_buffers] port buffers freed for the repair."
 
 global_route -start_incremental
+
+# LONG CLOCK WIRES
+# The roots of the scan_clk tree and of the clock mux copies run from their
+# port buffers across the die, and the routed spine build read up to 1.3 ns
+# of slew on them. They are repaired as the tree stage repairs them (wires
+# over ECO_CLOCK_WIRE um, 250 by default, which no spine segment reaches).
+repair_clock_nets -max_wire_length [expr {[info exists ::env(ECO_CLOCK_WIRE)] ? $::env(ECO_CLOCK_WIRE) : 250}]
+
 repair_design -slew_margin 10 -verbose
 place_new_cells $block $old_cells
 release_touched_nets $block $old_cells

@@ -113,67 +113,187 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set taps [lane_taps]
-set before {}
-foreach tap $taps {
-  dict set before [lindex $tap 0] [pin_arrival [lindex $tap 0]]
+# BRANCHES
+# Each spine tap drives branch buffers: clock_lane_N to lane N's clk_core
+# pin, and clock_registers_N (some behind a delay buffer of the tree stage)
+# to a register tree. A branch's window is the spread of its registers'
+# arrivals, read as make measure-top reads them (slow corner, derates off,
+# the mean of the late and early arrival). A lane's registers are its pin's
+# arrival plus the lane's own spread, from the lane's measured figures
+# (CLOCK_LANE_FIGURES).
+set f [open $::env(CLOCK_LANE_FIGURES)]
+set lane_figures [read $f]
+close $f
+if {[dict get $lane_figures corner] ne "slow"} {
+  utl::error FLW 948 "Lane figures of the [dict get $lane_figures corner] corner, not the slow one."
 }
-set target [tcl::mathfunc::max {*}[dict values $before]]
+set lane_min [dict get $lane_figures core_plain_min]
+set lane_max [dict get $lane_figures core_plain_max]
 
-proc delay_ahead {inst delay_buffer round} {
-  set input [$inst findITerm A]
-  lassign [$input getAvgXY] found pin_x pin_y
-  set name [$inst getName]_tap_delay_$round
-  insert_buffer -buffer_cell $delay_buffer -net [[$input getNet] getName] \
-    -load_pins [list "[$inst getName]/A"] -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name $name -net_name ${name}_clock
+proc mid_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
-# DELAY, THEN SIZE
-# The first delay buffer measures the step, and more go in until less than
-# half a step is left. The tap's size then takes up the rest, from the sizes
-# in CLOCK_TAP_SIZES.
-set delay_buffer $::env(CLOCK_DELAY_BUFFER)
-set sizes {}
-foreach size $::env(CLOCK_TAP_SIZES) {
-  lappend sizes [get_lib_cells */$size]
+proc branch_registers {driver} {
+  set pins {}
+  set net [get_nets -quiet -of_objects $driver]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+        || [string match ICG* [get_property $cell ref_name]]} {
+      lappend pins {*}[branch_registers [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
+
+set branches {}
+foreach tap [get_cells clock_spine_*] {
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $tap]/Y]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set name [get_full_name $cell]
+    if {[string match clock_spine_* $name]} {
+      continue
+    }
+    # A delay buffer of the tree stage stands ahead of some branch buffers.
+    while {![regexp {^clock_(lane|registers)_\d+$} $name]} {
+      set next [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+      if {[llength $next] != 1} {
+        utl::error FLW 949 "Tap load $name leads to no branch buffer."
+      }
+      set name [get_full_name [get_cells -of_objects $next]]
+    }
+    if {[string match clock_lane_* $name]} {
+      set lane_pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+      dict set branches $name [list lane $lane_pin]
+    } else {
+      dict set branches $name [list registers [branch_registers [get_pins $name/Y]]]
+    }
+  }
+}
+if {[dict size $branches] != 16} {
+  utl::error FLW 950 "[dict size $branches] branch buffers found below the spine, not 16."
+}
+
+proc window {branch} {
+  lassign [dict get $::branches $branch] kind pins
+  if {$kind eq "lane"} {
+    set mid [mid_arrival $pins]
+    return [list [expr {$mid + $::lane_min}] [expr {$mid + $::lane_max}]]
+  }
+  set values [lmap pin $pins {mid_arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc report_windows {label} {
+  set all_min 1e9
+  set all_max -1e9
+  foreach branch [lsort -dictionary [dict keys $::branches]] {
+    lassign [window $branch] low high
+    puts [format "BRANCH %-8s %-20s %6.1f to %6.1f ps" $label $branch $low $high]
+    set all_min [expr {min($all_min, $low)}]
+    set all_max [expr {max($all_max, $high)}]
+  }
+  puts [format "BRANCHES %-8s %.1f to %.1f ps, skew %.1f ps" $label $all_min $all_max [expr {$all_max - $all_min}]]
+  return [list $all_min $all_max]
+}
+report_windows before
+
+# SPINE THRESHOLD
+# The spine buffers take the SLVT flavour of their cell (CLOCK_SPINE_VT),
+# which has the same footprint and pins, so that their wires stay as routed.
+# On the spine build this took 35 ps from every sink at the slow corner.
+set spine_swapped 0
+if {[info exists ::env(CLOCK_SPINE_VT)] && $::env(CLOCK_SPINE_VT) ne ""} {
+  foreach tap [get_cells clock_spine_*] {
+    set master [get_property $tap ref_name]
+    set flavour [regsub {_(L|R|SL)$} $master _$::env(CLOCK_SPINE_VT)]
+    if {$flavour ne $master} {
+      replace_cell [get_full_name $tap] $flavour
+      incr spine_swapped
+      # Held as unchanged: it is neither moved nor stripped of its wires.
+      set inst [$block findInst [get_full_name $tap]]
+      dict set old_cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+  }
+}
+utl::info FLW 951 "Spine: $spine_swapped buffers given the $::env(CLOCK_SPINE_VT) flavour."
+lassign [report_windows spine] all_min target
+
+# DELAY AFTER THE BRANCH BUFFER
+# Every branch whose earliest register is more than CLOCK_TRIM_SKEW ps before
+# the latest register of all gets one buffer on its branch buffer's output
+# net, which is short (the branch buffer stands beside its lane pin or its
+# tree's first buffer). The cell comes from CLOCK_TRIM_CELLS, the one that
+# brings the branch's earliest register nearest to that bound without taking
+# its latest past the latest of all. Branches are not made faster.
+set bound [expr {$target - $::env(CLOCK_TRIM_SKEW)}]
 set added 0
-set resized 0
-foreach tap $taps {
-  lassign $tap lane inst
-  set start [dict get $before $lane]
-  set gap [expr {$target - $start}]
-  if {$gap <= $tolerance} {
+foreach branch [lsort -dictionary [dict keys $branches]] {
+  lassign [window $branch] low high
+  if {$low >= $bound} {
     continue
   }
-  set count 0
-  if {$gap > 20} {
-    delay_ahead $inst $delay_buffer 0
-    set count 1
-    set delay_step [expr {[pin_arrival $lane] - $start}]
-    while {$delay_step > 0 && $target - [pin_arrival $lane] > $delay_step / 2 && $count < 12} {
-      delay_ahead $inst $delay_buffer $count
-      incr count
+  # The buffer is put in through the database: insert_buffer refuses a
+  # session whose parasitics come from a SPEF (EST-0104). Its two short
+  # nets keep only their pins' load until the route.
+  set inst [$block findInst $branch]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set name ${branch}_trim
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_TRIM_CELLS) 0]] $name]
+  set buffer_net [odb::dbNet_create $block ${name}_clock]
+  $buffer_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set best {}
-  set original [get_lib_cells -of_objects [get_cells [$inst getName]]]
-  foreach size [concat [list $original] $sizes] {
-    replace_cell [$inst getName] [get_name $size]
-    set miss [expr {abs($target - [pin_arrival $lane])}]
+  foreach cell $::env(CLOCK_TRIM_CELLS) {
+    replace_cell $name $cell
+    lassign [window $branch] new_low new_high
+    if {$new_high > $target} {
+      continue
+    }
+    set miss [expr {abs($new_low - $bound)}]
     if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $size]
+      set best [list $miss $cell]
     }
   }
-  replace_cell [$inst getName] [get_name [lindex $best 1]]
-  if {[get_name [lindex $best 1]] ne [get_name $original]} {
-    incr resized
+  if {$best eq "" || [lindex $best 0] >= $bound - $low} {
+    # Every cell takes the branch past the latest register, or none comes
+    # nearer to the bound than the branch without a buffer: the buffer goes,
+    # and its loads return to the branch buffer's net.
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    utl::info FLW 952 [format "Branch %s: %.1f to %.1f ps kept as it is (bound %.1f ps, latest %.1f ps)." \
+      $branch $low $high $bound $target]
+    continue
   }
-  incr added $count
-  utl::info FLW 941 [format "Tap %s of %s: %.1f to %.1f ps against %.1f ps, %d delay buffers, %s." \
-    [$inst getName] $lane $start [pin_arrival $lane] $target $count [get_name [lindex $best 1]]]
+  replace_cell $name [lindex $best 1]
+  incr added
+  lassign [window $branch] new_low new_high
+  utl::info FLW 941 [format "Branch %s: %.1f to %.1f ps now %.1f to %.1f ps against %.1f ps, %s." \
+    $branch $low $high $new_low $new_high $bound [lindex $best 1]]
 }
+report_windows after
+set resized $spine_swapped
 
 # PLACEMENT AND WIRES
 # Unchanged cells are locked for the legalizer, so that only new and resized
@@ -243,7 +363,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 942 "Tap balance: $added delay buffers, $resized taps resized, [llength $changed] cells changed, [dict size $touched] nets to route again."
+utl::info FLW 942 "Tap balance: $added branch buffers added, $spine_swapped spine buffers swapped, [llength $changed] cells changed, [dict size $touched] nets to route again."
 global_route -end_incremental
 global_connect
 

@@ -23,18 +23,24 @@ top-grt:
 top-route:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# A repair round (slew, then hold) on the routed top, under one mode's
-# constraints (ECO_MODE: func or shift). Each round starts from the routing in
-# place and the SPEF in ECO_SPEF, and the first routing is kept aside. The
-# flow extracts without cut resistance (the technology LEF gives none), and its
-# extraction of the routed top showed no slew over the limit, so ECO_SPEF can
-# name a sign-off run's parasitics/SS.spef instead. A round refuses a SPEF
-# older than the routing, which must be extracted again (top-final or a
-# sign-off run) between rounds. The shift round goes first, because its hold
-# buffers are weighed against shift setup only, and the func round's report
-# then shows what they cost.
+# ROUTED ECO STAGE
+# One stage on the routed top, with one detailed route at its end: the tap
+# balance (tap_balance.tcl), then a repair round (slew, then hold) under
+# each mode's constraints in ECO_MODES (eco.tcl), each round in a session of
+# its own, starting from the database that the step before it left. Each
+# step reads the SPEF in ECO_SPEF, extracted from the routing in place; a
+# later round drops the nets that an earlier step stripped from its copy and
+# times them from placement. The router then draws every net without wires.
+# The flow extracts without cut resistance (the technology LEF gives none),
+# and its extraction of the routed top showed no slew over the limit, so
+# ECO_SPEF can name a sign-off run's parasitics/SS.spef instead. The stage
+# refuses a SPEF older than the routing. The shift round goes before the
+# func round, because its hold buffers are weighed against shift setup only,
+# and the func round's report then shows what they cost. The first routing
+# is kept aside as 5_2_route_pre_eco.odb.
 ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
-ECO_MODE ?= shift
+ECO_MODES ?= shift func
+ECO_TAP_BALANCE ?= 1
 
 # Only nets with a pin on a new, resized or moved cell lose their wires.
 # ECO_STRIP_NEIGHBOURS = 1 strips every net of the cells beside them too.
@@ -43,48 +49,59 @@ ECO_STRIP_NEIGHBOURS ?= 0
 # The detailed route takes about 25 GB, so it waits until 32 GB are free on
 # the shared machine.
 ECO_ROUTE_MEMORY_GB ?= 32
+
+# TAP BALANCE
+# The spine buffers take their SLVT flavour (same footprint and pins, so no
+# wire changes), and every branch below the spine whose earliest register
+# lies more than CLOCK_TRIM_SKEW ps before the latest register of all gets
+# one buffer after its branch buffer, from CLOCK_TRIM_CELLS (tap_balance.tcl).
+# A lane's registers are read from its pin and the lane's own measured
+# spread at the slow corner (make measure-lane CORNER=slow).
+CLOCK_TRIM_SKEW  ?= 85
+CLOCK_TRIM_CELLS ?= $(foreach vt,SL L R,$(foreach size,BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f,$(size)_ASAP7_75t_$(vt)))
+TAP_LANE_FIGURES ?= $(MEASURE_DIR)/ime_lane_6_final/figures_slow.tcl
+TAP_BALANCE = PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
+	WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	CLOCK_SPINE_VT=SL CLOCK_TRIM_SKEW=$(CLOCK_TRIM_SKEW) CLOCK_TRIM_CELLS='$(CLOCK_TRIM_CELLS)' \
+	CLOCK_LANE_FIGURES=$(TAP_LANE_FIGURES) CLOCK_BALANCE_TOLERANCE=5
+
+ECO_SESSION = PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
+	WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' PYTHON=$(PYTHON) \
+	ECO_STRIP_NEIGHBOURS=$(ECO_STRIP_NEIGHBOURS)
+
 top-eco:
 	test $(ECO_SPEF) -nt $(TOP_RESULTS)/5_2_route.odb
+	test $(ECO_TAP_BALANCE) = 0 || test -f $(TAP_LANE_FIGURES)
 	test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	rm -f $(TOP_RESULTS)/5_2_route_eco_placed.odb $(TOP_RESULTS)/5_2_route_eco.guide
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco_source.odb
 	cp $(ECO_SPEF) $(TOP_RESULTS)/5_2_route_eco_source.spef
 	mkdir -p $(TOP_WORK)/reports/asap7/ime_top/base
-	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
-		WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) ECO_MODE=$(ECO_MODE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-		ECO_STRIP_NEIGHBOURS=$(ECO_STRIP_NEIGHBOURS) \
-		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl > $(TOP_WORK)/eco_$(ECO_MODE).log 2>&1
+	if [ $(ECO_TAP_BALANCE) = 1 ]; then \
+		cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_tap_source.odb && \
+		cp $(ECO_SPEF) $(TOP_RESULTS)/5_2_route_tap_source.spef && \
+		$(TAP_BALANCE) $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/tap_balance.tcl \
+			> $(TOP_WORK)/tap_balance.log 2>&1 && \
+		cp $(TOP_RESULTS)/5_2_route_eco_placed.odb $(TOP_RESULTS)/5_2_route_eco_source.odb || exit 1; \
+	fi
+	for mode in $(ECO_MODES); do \
+		$(ECO_SESSION) ECO_MODE=$$mode $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl \
+			> $(TOP_WORK)/eco_$$mode.log 2>&1 && \
+		cp $(TOP_RESULTS)/5_2_route_eco_placed.odb $(TOP_RESULTS)/5_2_route_eco_source.odb || exit 1; \
+	done
+	test -f $(TOP_RESULTS)/5_2_route_eco_placed.odb
 	while [ $$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $(ECO_ROUTE_MEMORY_GB) ]; do \
 		echo "top-eco: waiting for $(ECO_ROUTE_MEMORY_GB) GB of free memory"; sleep 60; \
 	done
-	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base ECO_STEP=route \
-		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl > $(TOP_WORK)/eco_$(ECO_MODE)_route.log 2>&1
+	$(ECO_SESSION) ECO_STEP=route $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl \
+		> $(TOP_WORK)/eco_route.log 2>&1
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
 
-# A tap balance on the routed top, after routing or after an ECO round: each
-# tap earlier than the latest at its lane pin gets delay and a new size
-# (tap_balance.tcl), rerouted as in an ECO round, then every corner is
-# reported on newly extracted wires. TAP_SPEF names parasitics extracted
-# from the routing in place.
-TAP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-TAP_SIZES ?= BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-TAP_BALANCE = PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
-	WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_TAP_SIZES='$(TAP_SIZES)' \
-	CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_BALANCE_TOLERANCE=5
-top-tap-balance:
-	test $(TAP_SPEF) -nt $(TOP_RESULTS)/5_2_route.odb
-	test -f $(TOP_RESULTS)/5_2_route_pre_tap.odb || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_tap.odb
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_tap_source.odb
-	cp $(TAP_SPEF) $(TOP_RESULTS)/5_2_route_tap_source.spef
-	mkdir -p $(TOP_WORK)/reports/asap7/ime_top/base
-	$(TAP_BALANCE) $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/tap_balance.tcl > $(TOP_WORK)/tap_balance.log 2>&1
-	while [ $$(awk '/MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $(ECO_ROUTE_MEMORY_GB) ]; do \
-		echo "top-tap-balance: waiting for $(ECO_ROUTE_MEMORY_GB) GB of free memory"; sleep 60; \
-	done
-	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base ECO_STEP=route \
-		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl > $(TOP_WORK)/tap_balance_route.log 2>&1
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
+# Each tap's arrival at its lane pin and its slew, at every corner, on the
+# final database's extracted wires.
+top-tap-report:
 	for corner in slow typical fast; do \
-		$(TAP_BALANCE) TAP_STEP=report TAP_CORNER=$$corner TAP_DATABASE=$(TOP_RESULTS)/5_route.odb \
+		$(TAP_BALANCE) TAP_STEP=report TAP_CORNER=$$corner TAP_DATABASE=$(TOP_RESULTS)/6_final.odb \
 			$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/tap_balance.tcl \
 			> $(TOP_WORK)/tap_report_$$corner.log 2>&1 || exit 1; \
 		grep "^TAP" $(TOP_WORK)/tap_report_$$corner.log; \

@@ -147,8 +147,8 @@ Verilog, Python 3 with pytest, and rumur for the protocol models.
 | `make unit` | the unit benches |
 | `make lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-abstract` | the lane from synthesis to GDS and its views (`LANE_VIEW_SOURCE=6_final`) |
 | `make top-floorplan top-place top-check top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views`; `top-check` holds the top's floorplan (keep-out on every layer, macro orientation, pin sides, channels, port buffers, routing layers) and runs in `make signoff`, not in CI, because a top floorplan needs the top's synthesis and the lane's views |
-| `make top-eco ECO_MODE=shift\|func ECO_SPEF=...` | a repair round on the routed top (slew, then hold of one mode), rerouted, before `top-final` |
-| `make top-tap-balance` | the taps balanced again on extracted parasitics after routing |
+| `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route; it reads the lane's spread from `make measure-lane CORNER=slow` |
+| `make top-tap-report` | each tap's arrival at its lane pin and its slew at SS, TT and FF on the final database |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts; fails when any fails |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode) and a manifest, into `build/handoff` |
 | `make top-picture` | the layout picture of the routed top (lanes, banks, keep-out and clock spine) |
