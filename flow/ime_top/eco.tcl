@@ -380,9 +380,21 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 944 "Second slew pass on [dict size $repaired_nets] nets, [llength $held_for_slew] nets held."
-repair_design -slew_margin 40 -verbose
+# The nets that stay over the limit on extracted wires are long ones, which
+# the placement estimates read short: a scan enable net of 78 loads read
+# 344 ps at its far pins while its BUFx24 drove 27 ps. Their wires are
+# split at ECO_SLEW_WIRE um (150 by default) as well.
+repair_design -slew_margin 40 -max_wire_length [expr {[info exists ::env(ECO_SLEW_WIRE)] ? $::env(ECO_SLEW_WIRE) : 150}] -verbose
 foreach net $held_for_slew {
   $net setDoNotTouch 0
+}
+
+# SETUP
+# In the func round, setup is repaired before hold at the slow corner: the
+# routed spine build missed by 17 ps on the key broadcast into the lanes,
+# whose last buffer (BUFx2) drove a long wire to a lane pin.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 500 -skip_last_gasp -verbose
 }
 
 # Hold repair runs without -allow_setup_violations, so that it takes no

@@ -166,7 +166,16 @@ foreach tap [get_cells clock_spine_*] {
       set name [get_full_name [get_cells -of_objects $next]]
     }
     if {[string match clock_lane_* $name]} {
+      # Through any buffer that an earlier balance put after the branch
+      # buffer, to the lane's clk_core pin.
       set lane_pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+      while {[llength $lane_pin] == 1 && [get_property [get_cells -of_objects $lane_pin] is_buffer]} {
+        set lane_pin [get_pins -of_objects [get_nets -of_objects \
+          [get_pins -of_objects [get_cells -of_objects $lane_pin] -filter "direction == output"]] -filter "direction == input"]
+      }
+      if {[llength $lane_pin] != 1 || [get_property [get_cells -of_objects $lane_pin] ref_name] ne "ime_lane"} {
+        utl::error FLW 954 "Branch $name reaches no single lane clock pin."
+      }
       dict set branches $name [list lane $lane_pin]
     } else {
       dict set branches $name [list registers [branch_registers [get_pins $name/Y]]]
@@ -248,7 +257,12 @@ foreach branch [lsort -dictionary [dict keys $branches]] {
     }
   }
   lassign [[lindex $loads 0] getAvgXY] found x y
+  # A branch balanced before keeps its buffer, and the new one is named
+  # after the count of those already there.
   set name ${branch}_trim
+  for {set count 1} {[$block findInst $name] ne "NULL"} {incr count} {
+    set name ${branch}_trim_$count
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_TRIM_CELLS) 0]] $name]
   set buffer_net [odb::dbNet_create $block ${name}_clock]
   $buffer_net setSigType CLOCK
@@ -294,6 +308,24 @@ foreach branch [lsort -dictionary [dict keys $branches]] {
 }
 report_windows after
 set resized $spine_swapped
+
+# CLOCK PINS
+# A register clock pin whose slew at SS is over CLOCK_PIN_SLEW_STRIP ps
+# (the TT limit is 60 ps) loses its net's wires, so that the router draws
+# the net again: on the spine build's second routing the one such pin sat at
+# the end of a 90 um detour to a register 20 um from its leaf buffer.
+set slow_pin_nets {}
+if {[info exists ::env(CLOCK_PIN_SLEW_STRIP)]} {
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $::env(CLOCK_PIN_SLEW_STRIP)} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set slow_pin_nets [$net getName] $net
+      utl::info FLW 953 [format "Clock pin %s at %.1f ps of slew: net %s is routed again." \
+        [get_full_name $pin] $slew [$net getName]]
+    }
+  }
+}
 
 # PLACEMENT AND WIRES
 # Unchanged cells are locked for the legalizer, so that only new and resized
@@ -358,6 +390,7 @@ foreach other [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $slow_pin_nets]
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
