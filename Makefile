@@ -55,8 +55,10 @@ include scripts/picture.mk
 # lane's views, which would take CI well past 20 minutes.
 #
 # The top's routed ECO stage (tap balance, then a shift and a func repair
-# round, then one detailed route) reads parasitics extracted from the first
-# routing, so top-final runs before it and again after it. The tap balance
+# round, then one detailed route) reads parasitics extracted from the
+# routing before it, so top-final runs before it and again after it. It runs
+# twice: the second pass sees the first one's routed wires, which moved
+# setup, shift hold and slew on the spine build (runs/top_eco.rst). The tap balance
 # reads the lane's spread at the slow corner from make measure-lane, and
 # goes before the hold rounds, which would otherwise repair against a clock
 # that the balance then moves.
@@ -86,6 +88,8 @@ signoff:
 	$(SIGNOFF_MAKE) top-route
 	$(SIGNOFF_MAKE) top-final
 	$(SIGNOFF_MAKE) measure-lane CORNER=slow $(SIGNOFF_MEASURE)
+	$(SIGNOFF_MAKE) top-eco
+	$(SIGNOFF_MAKE) top-final
 	$(SIGNOFF_MAKE) top-eco
 	$(SIGNOFF_MAKE) top-final
 	$(SIGNOFF_MAKE) top-tap-report

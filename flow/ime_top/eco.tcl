@@ -389,6 +389,105 @@ foreach net $held_for_slew {
   $net setDoNotTouch 0
 }
 
+# SPLIT BY HAND
+# A net that the repairer leaves over the limit on its extracted wires
+# (which it reads as placement estimates) is split here: its input pins
+# over the limit move to a new buffer (ECO_SPLIT_BUFFER) at their centre,
+# whose input joins the net. A buffer whose own output is over the limit
+# takes a size of at least x6. On the routed spine build the repair left a
+# scan enable net of 78 loads at 344 ps on 19 of them.
+proc over_slew_pins {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $report] {
+    lappend pins [string map {\\ {}} $pin]
+  }
+  if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
+    utl::error FLW 955 "[sta::max_slew_violation_count] slew violations, but none read from the report."
+  }
+  return [lsort -unique $pins]
+}
+set split_buffer [expr {[info exists ::env(ECO_SPLIT_BUFFER)] ? $::env(ECO_SPLIT_BUFFER) : "BUFx8_ASAP7_75t_L"}]
+set by_net {}
+set upsized 0
+foreach pin_name [over_slew_pins] {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    # Clock nets are the tree's, and a net without wires is estimated.
+    continue
+  }
+  if {[$iterm isInputSignal]} {
+    dict lappend by_net [$net getName] $iterm
+  } elseif {[$iterm isOutputSignal]} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> size flavour] && $size < 6} {
+      replace_cell [$inst getName] BUFx6f_ASAP7_75t_$flavour
+      incr upsized
+    }
+  }
+}
+# A lane's input pins carry no slew limit in its view, but a slow edge there
+# costs the lane's own paths: flat timing of the first ECO on the spine build
+# read -107.8 ps inside lane 0 behind a BUFx2 that gave its key pin 404 ps,
+# where the view's check at the pin read -17.1 ps. A buffer of less than x6
+# that drives a lane input pin at more than ECO_LANE_PIN_SLEW ps (150 by
+# default) takes x6 too.
+set lane_pin_slew [expr {[info exists ::env(ECO_LANE_PIN_SLEW)] ? $::env(ECO_LANE_PIN_SLEW) : 150}]
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == ime_lane" *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {$slew eq "" || max($slew, $fall) <= $lane_pin_slew} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> size flavour] && $size < 6} {
+    replace_cell [$inst getName] BUFx6f_ASAP7_75t_$flavour
+    incr upsized
+    utl::info FLW 958 [format "%s at %.1f ps: its driver %s goes from %s to x6." [get_full_name $pin] \
+      [expr {max($slew, $fall)}] [$inst getName] $master]
+  }
+}
+
+set split 0
+dict for {name iterms} $by_net {
+  set net [$block findNet $name]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set buffer_name split_[incr split]_[regsub -all {[^A-Za-z0-9_]} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $buffer_name]
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 956 "Net $name: [llength $iterms] pins over the slew limit moved to $buffer_name."
+}
+utl::info FLW 957 "Split by hand: $split nets split, $upsized buffers upsized."
+
 # SETUP
 # In the func round, setup is repaired before hold at the slow corner: the
 # routed spine build missed by 17 ps on the key broadcast into the lanes,

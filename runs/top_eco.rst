@@ -1,0 +1,153 @@
+========================================
+Top, routed ECO stage on the spine build
+========================================
+
+The spine build's second routing (``build/flow/ime_top_c10``, GRT_REPAIR=1,
+see `Top, spine on its own layers`) was taken through the routed ECO stage
+(``make top-eco``) twice, each time into a work folder of its own, with
+``top-final`` and the measurements after it:
+
+.. code-block:: sh
+
+   make top-eco TOP_WORK=build/flow/ime_top_c11 NUM_CORES=8 MEASURE_DIR=build/measure_c10
+   make top-final TOP_WORK=build/flow/ime_top_c11 NUM_CORES=8
+   make measure-lane measure-top CORNER=slow|fast STAGE=6_final ... MEASURE_DIR=build/measure_c11
+   signoff run signoff/ime_top.toml -D work=build/flow/ime_top_c11 --out build/signoff/c11_top -j 6 --record
+
+Times are at SS without derate where the text says "without derate", and
+as make measure-top reads them otherwise.
+
+Causes read on the spine build
+==============================
+
+The spine build's second routing measured (make measure-top, flow
+extraction): clk_core insertion 627.9 ps at SS against 600, skew 111.9 ps
+against 100. A probe that traced the clock from the port to every leaf found:
+
+- All 16 branches below the spine (8 lane taps, 8 register trees) share the
+  port buffer, the root mux and the spine. The two register trees in the
+  middle of the die (under taps 3 and 4, 2,732 and 3,479 registers) have
+  five levels below their branch buffer and no delay buffer ahead of it;
+  their leaves sat 34 to 54 ps after the lanes' registers. The trees at the
+  die's ends (0 and 7) and the lanes nearest the root sat earliest.
+- Upsizing clock cells does not help: with the spine's BUFx16f made BUFx24
+  the latest register moved 17 ps later (the larger input loads the spine's
+  long wires), and BUFx16f in the register trees 2 to 12 ps later. The
+  SLVT flavour of the same BUFx16f, which has the same footprint and pins,
+  took 35 ps from every register at once.
+- The roots of the scan_clk tree and of the cfg_clk mux copy were 1.3 ns of
+  slew, on three clock nets over 250 um that the tree stage of this build
+  had not repaired.
+- The one register clock pin over 60 ps of slew at TT
+  (u_scoreboard/result_arrival_entry_q[18]) sits at the end of a 90 um
+  detour of its leaf net, for a register 20 um from its leaf buffer.
+
+The routed ECO stage was rewritten from these (flow of 5818179): the tap
+balance swaps the spine to SLVT and puts one buffer after each branch buffer
+whose earliest register lies more than 85 ps before the latest register of
+all; then a shift and a func repair round run, each in its own session,
+with the long clock wires repaired first; then one detailed route.
+
+First ECO (build/flow/ime_top_c11, flow 5818179)
+=================================================
+
+Tap balance, at SS without derate on the routing's SPEF
+(``tap_balance.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers, earliest to latest
+     - Skew
+   * - before
+     - 473.0 to 584.9 ps
+     - 111.9 ps
+   * - spine to SLVT (9 buffers)
+     - 440.4 to 551.1 ps
+     - 110.7 ps
+   * - one buffer after 9 of 16 branch buffers
+     - 460.9 to 551.1 ps
+     - 90.2 ps
+
+The shift round repaired three long clock wires (9 buffers), slew (57
+cells) and hold on 70 endpoints (54 buffers); the func round hold on 92
+endpoints (193 buffers). The detailed route drew 827 nets in 39 min at 8
+threads with 0 violations. Measured on the final database (make
+measure-top, flow extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Spine build, SS / FF
+     - First ECO, SS / FF
+     - Limit
+   * - clk_core insertion, top and lanes
+     - 627.9 / 418.6 ps
+     - 590.1 / 405.5 ps
+     - 600 ps
+   * - clk_core skew without derate
+     - 111.9 / 88.8 ps
+     - 89.4 / 74.1 ps
+     - 100 ps
+   * - derated spread
+     - 187.6 / 137.4 ps
+     - 161.3 / 120.6 ps
+     - shown
+   * - rx insertion, capture spread, pin-to-D spread
+     - pass on every lane
+     - pass on every lane (191.8 to 192.1, 3.8, 21.0 to 22.1 ps at SS)
+     - 200, 30, 60 ps
+   * - SLVT share of cells
+     - 2.1% (1,283 of 61,385)
+     - 2.1% (1,306 of 61,765)
+     - 32%
+
+make measure-top passed at both corners (CLOCK REPORT PASS). The lanes'
+pins now lie within 11.1 ps of each other at SS without derate
+(``make top-tap-report``).
+
+Sign-off of the first ECO (``build/signoff/c11_top``, -j 6, 61 min):
+SIGNOFF OPEN, 26 checks pass, drc among them (3 of 3 items, the deck on
+364 of 1,820 windows), and slack, clocks and electrical stay open:
+
+- clocks: port skew now passes; one clock pin, the detoured one above, is
+  80.5 ps at TT against 60 ps.
+- slack: setup -17.1 ps at SS on 5 of 20,577 endpoints (the key broadcast
+  into lane 0, whose last buffer, a BUFx2, gave the lane pin 404 ps of
+  slew); functional hold passes at every corner (it missed on 53 endpoints
+  before); shift hold misses on 4 endpoints by up to 116.9 ps at SS and
+  87.6 ps at FF (scan_in[16] into u_register_port/reg_rdata[12]), on paths
+  that the shift round had timed through the newly buffered scan_clk roots
+  on placement estimates.
+- electrical: 23 pins over 0.32 ns at SS (666 before), 22 at TT, 26 at FF,
+  nearly all on one scan enable net of 78 loads whose BUFx24 gives 27 ps
+  at its output and 344 ps at its far pins. The repair reads that net on
+  placement estimates and left it.
+
+Flat timing of the first ECO (make flat-timing, both netlists and SPEFs):
+functional hold passes at both corners; functional setup at SS reads
+-107.8 ps (TNS -16.5 ns) inside the lanes, behind the key broadcast pins,
+where sign-off's check at the lane pin reads -17.1 ps. The lane's view was
+characterized with a sharp edge at its pins, and the top drove 587 lane
+input pins at 150 ps to over 1 ns of slew (the second ECO's log); a lane's
+input pin has no slew limit in its view, so neither sign-off's electrical
+check nor the flow's repair saw them. Scan shift through every chain of
+the final netlist passed (112 of 112).
+
+Second ECO (build/flow/ime_top_c12)
+===================================
+
+The stage was run again on the first ECO's routing, with these additions
+(flow of 87e4854 and after):
+
+- the tap balance reaches a lane pin through an earlier balance buffer, and
+  strips the wires of a clock net with a register clock pin over 55 ps of
+  slew at SS, so that the router draws it again;
+- the func round repairs setup before hold;
+- the second slew pass also splits wires over 150 um, and a net that is
+  still over the limit on its extracted wires has its pins over the limit
+  moved to a new buffer at their centre;
+- a buffer smaller than x6 that drives a lane input pin at more than 150 ps
+  takes x6.
