@@ -391,9 +391,8 @@ foreach net $held_for_slew {
 
 # SPLIT BY HAND
 # A net that the repairer leaves over the limit on its extracted wires
-# (which it reads as placement estimates) is split here: its input pins
-# over the limit move to a new buffer (ECO_SPLIT_BUFFER) at their centre,
-# whose input joins the net. A buffer whose own output is over the limit
+# (which it reads as placement estimates) is split here into groups of loads,
+# each behind a new buffer (ECO_SPLIT_BUFFER), below. A buffer whose own output is over the limit
 # takes a size of at least x6. On the routed spine build the repair left a
 # scan enable net of 78 loads at 344 ps on 19 of them.
 proc over_slew_pins {} {
@@ -461,39 +460,73 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
   }
 }
 
+# Every load of such a net, not only those over the limit, goes into a
+# group of at most ECO_SPLIT_FANOUT (8 by default), taken in order along the
+# net's longer side, and each group gets its own buffer at its centre: on
+# the first ECO of the spine build, moving only the 12 pins over the limit
+# to one buffer left the other 56 loads of that net at 355 ps, since its
+# wires run as one long chain of resistive M2 and M3.
+set split_fanout [expr {[info exists ::env(ECO_SPLIT_FANOUT)] ? $::env(ECO_SPLIT_FANOUT) : 8}]
 set split 0
-dict for {name iterms} $by_net {
+set split_nets 0
+foreach name [dict keys $by_net] {
   set net [$block findNet $name]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found px py
-    incr x $px
-    incr y $py
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found px py
+      lappend loads [list $px $py $iterm]
+    }
   }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-  set buffer_name split_[incr split]_[regsub -all {[^A-Za-z0-9_]} $name _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $buffer_name]
-  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $buffer_net
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $split_fanout - 1) / $split_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  incr split_nets
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set buffer_name split_[incr split]_[regsub -all {[^A-Za-z0-9_]} $name _]
+    while {[$block findInst $buffer_name] ne "NULL"} {
+      set buffer_name split_[incr split]_[regsub -all {[^A-Za-z0-9_]} $name _]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 956 "Net $name: [llength $iterms] pins over the slew limit moved to $buffer_name."
+  utl::info FLW 956 "Net $name: [llength $loads] loads in $groups groups, each behind its own buffer."
 }
-utl::info FLW 957 "Split by hand: $split nets split, $upsized buffers upsized."
+utl::info FLW 957 "Split by hand: $split_nets nets split with $split buffers, $upsized buffers upsized."
 
 # SETUP
 # In the func round, setup is repaired before hold at the slow corner: the
 # routed spine build missed by 17 ps on the key broadcast into the lanes,
 # whose last buffer (BUFx2) drove a long wire to a lane pin.
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 500 -skip_last_gasp -verbose
+  # The margin (ECO_SETUP_MARGIN, 20 ps by default) stands for the nets that
+  # the repair buffers, which it then reads from placement estimates: on the
+  # second ECO of the spine build the key broadcast read met there and
+  # -45.5 ps once routed.
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 500 -skip_last_gasp -verbose
 }
 
 # Hold repair runs without -allow_setup_violations, so that it takes no

@@ -311,19 +311,59 @@ set resized $spine_swapped
 
 # CLOCK PINS
 # A register clock pin whose slew at SS is over CLOCK_PIN_SLEW_STRIP ps
-# (the TT limit is 60 ps) loses its net's wires, so that the router draws
-# the net again: on the spine build's second routing the one such pin sat at
-# the end of a 90 um detour to a register 20 um from its leaf buffer.
+# (the TT limit is 60 ps) gets a buffer of its own beside it, the cell from
+# CLOCK_TRIM_CELLS that gives the pin the least slew without clocking it
+# later than the latest register of all; where none does, its net only
+# loses its wires, so that the router draws it again. On the spine build's
+# second routing the one such pin sat at the end of a 90 um detour to a
+# register 20 um from its leaf buffer, and a new route took the same detour.
 set slow_pin_nets {}
+set pin_buffers 0
 if {[info exists ::env(CLOCK_PIN_SLEW_STRIP)]} {
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max_rise]
-    if {$slew ne "" && $slew > $::env(CLOCK_PIN_SLEW_STRIP)} {
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      dict set slow_pin_nets [$net getName] $net
-      utl::info FLW 953 [format "Clock pin %s at %.1f ps of slew: net %s is routed again." \
-        [get_full_name $pin] $slew [$net getName]]
+    if {$slew eq "" || $slew <= $::env(CLOCK_PIN_SLEW_STRIP)} {
+      continue
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_clock_pin
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_TRIM_CELLS) 0]] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set best {}
+    foreach cell $::env(CLOCK_TRIM_CELLS) {
+      replace_cell $name $cell
+      set arrival [mid_arrival $pin]
+      set new_slew [get_property $pin slew_max_rise]
+      if {$arrival > $target} {
+        continue
+      }
+      if {$best eq "" || $new_slew < [lindex $best 0]} {
+        set best [list $new_slew $cell $arrival]
+      }
+    }
+    if {$best eq ""} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      dict set slow_pin_nets [$net getName] $net
+      utl::info FLW 953 [format "Clock pin %s at %.1f ps of slew: no buffer keeps it within %.1f ps, net %s is routed again." \
+        [get_full_name $pin] $slew $target [$net getName]]
+      continue
+    }
+    replace_cell $name [lindex $best 1]
+    incr pin_buffers
+    utl::info FLW 959 [format "Clock pin %s at %.1f ps of slew: %s beside it, %.1f ps of slew, arrival %.1f ps against %.1f ps." \
+      [get_full_name $pin] $slew [lindex $best 1] [lindex $best 0] [lindex $best 2] $target]
   }
 }
 
@@ -396,7 +436,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 942 "Tap balance: $added branch buffers added, $spine_swapped spine buffers swapped, [llength $changed] cells changed, [dict size $touched] nets to route again."
+utl::info FLW 942 "Tap balance: $added branch buffers added, $pin_buffers clock pin buffers, $spine_swapped spine buffers swapped, [llength $changed] cells changed, [dict size $touched] nets to route again."
 global_route -end_incremental
 global_connect
 
