@@ -669,7 +669,10 @@ tap above each lane's clk_core pin:
   nearest to the bound without taking the branch past the latest register.
   A lane's registers are read from its pin's arrival and the lane's own
   measured spread. No branch is made faster. The arrivals are read as make
-  measure-top reads them (SS, no derate, mean of late and early).
+  measure-top reads them (SS, no derate, mean of late and early). A
+  register clock pin over 55 ps of slew at SS (the limit is 60 ps at TT)
+  gets a buffer of its own beside it, if one keeps it no later than the
+  latest register.
 
 The lane's rx_clk has a short tree of its own that feeds the capture flops in
 an exclusive region at the south edge, apart from the clk_core tree. Clock

@@ -426,7 +426,9 @@ foreach pin_name [over_slew_pins] {
   } elseif {[$iterm isOutputSignal]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> size flavour] && $size < 6} {
+    # Port buffers keep their cell: they stand fixed beside their pins, and a
+    # larger one overlaps its neighbour.
+    if {![string match *port_buffer* [$inst getName]] && [regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> size flavour] && $size < 6} {
       replace_cell [$inst getName] BUFx6f_ASAP7_75t_$flavour
       incr upsized
     }
@@ -452,7 +454,8 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {[regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> size flavour] && $size < 6} {
+  if {![string match *port_buffer* [$inst getName]]
+      && [regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> size flavour] && $size < 6} {
     replace_cell [$inst getName] BUFx6f_ASAP7_75t_$flavour
     incr upsized
     utl::info FLW 958 [format "%s at %.1f ps: its driver %s goes from %s to x6." [get_full_name $pin] \
@@ -469,6 +472,7 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
 set split_fanout [expr {[info exists ::env(ECO_SPLIT_FANOUT)] ? $::env(ECO_SPLIT_FANOUT) : 8}]
 set split 0
 set split_nets 0
+set split_buffers 0
 foreach name [dict keys $by_net] {
   set net [$block findNet $name]
   set loads {}
@@ -511,10 +515,11 @@ foreach name [dict keys $by_net] {
     [$buffer findITerm Y] connect $buffer_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    incr split_buffers
   }
   utl::info FLW 956 "Net $name: [llength $loads] loads in $groups groups, each behind its own buffer."
 }
-utl::info FLW 957 "Split by hand: $split_nets nets split with $split buffers, $upsized buffers upsized."
+utl::info FLW 957 "Split by hand: $split_nets nets split with $split_buffers buffers, $upsized buffers upsized."
 
 # SETUP
 # In the func round, setup is repaired before hold at the slow corner: the
