@@ -236,14 +236,14 @@ the clocks, budgets and exceptions of one mode as read at the slow corner on
 the routed tree, with every port budget referred to the register that the
 constraints choose there.
 
-We built the current views with ``make handoff
+The current views were built with ``make handoff
 LANE_WORK=build/flow/ime_lane TOP_WORK=build/flow/ime_top_c8
 HANDOFF_DIR=build/handoff_h9 NUM_CORES=2``, work tree on top of 79c0a80. The
 top is the routed top of the closure build (*Top, closure rebuild*), which is
 not yet signed off, so the top's views and every figure read from them are
 those of an unsigned database. The lane is the signed-off lane of the closure
 rebuild. In that run the fast view's clock-to-output was below the slow
-view's on every arc we looked at:
+view's on every arc that was read:
 
 .. list-table::
    :header-rows: 1

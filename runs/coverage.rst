@@ -179,7 +179,7 @@ top-level bench with the mutated lane in all eight lane positions. In the
 lane's full sign-off run (RTL of b8fd8bf) the check passed, 27 of 30 over all
 modules and 16 of 20 in control logic with 1 replaced as proved equivalent,
 and left seven survivors. The check's proofs decided none of the seven, so
-we read each change in the mutated netlist of that run and traced it to the
+each change was read in the mutated netlist of that run and traced to the
 ports.
 
 One of them is observable and now fails the bench. The other six change a
@@ -344,7 +344,7 @@ sign-off mutants check has not been run on the closure RTL yet.
 Replay and re-run
 -----------------
 
-We replayed the bench on the mutated netlist of that run
+The bench was replayed on the mutated netlist of that run
 (``+signoff_mutant=N``, random initial values, the plusargs of sign-off's
 runs), with the bench of the work tree on top of b112cd0:
 

@@ -29,8 +29,8 @@ was added to ``flow/ime_lane/eco.tcl``, so that round repaired hold only.
 Clock tree
 ==========
 
-We kept the stock tree builder for clk_core and for the FIFO side of rx_clk,
-and made two changes.
+The stock tree builder was kept for clk_core and for the FIFO side of rx_clk,
+with two changes.
 
 - The tree builder and every estimate before routing take M5's resistance for
   clock wires (19 ohm/um in place of the platform's 51), since the global
@@ -83,7 +83,7 @@ Routing
 
 Global routing ended with no overflow (M2 at 41.6% and M3 at 38.2% of their
 derated tracks). After its own repair it had +7.8 ps of setup slack and added
-145 hold buffers. We judged that good enough to start the detailed router,
+145 hold buffers. That was taken as good enough to start the detailed router,
 which converged in seven iterations and 34 minutes::
 
     [INFO GRT-0096] Final congestion report: ... Total  1295572  302556  23.35%  0 / 0 / 0
@@ -272,7 +272,7 @@ folder, and the placed ones are kept beside them.
 Sign-off
 ========
 
-We ran ``signoff run signoff/ime_lane.toml`` on the database after each ECO
+``signoff run signoff/ime_lane.toml`` was run on the database after each ECO
 round that changed it. The last run ends::
 
     PASS  electrical   13 of 13 items passed, 309 s
@@ -313,7 +313,7 @@ names were added to the synchronizer entries of the sign-off configuration.
 The rtl check still fails. Its proof finds 60 RTL registers and 66 netlist
 registers without a partner (``u_lane_control.state``, the FIFO pointers and
 others), and with those left free it cannot match 12 outputs and 3,644
-next states. The gate-level bench passes on the final netlist, so we take this
+next states. The gate-level bench passes on the final netlist, so this is taken
 for a register correspondence lost in synthesis, not a wrong netlist. It has
 not been proved either way. The record check needs a first row in the
 sign-off record, which this run did not write.
@@ -321,7 +321,7 @@ sign-off record, which this run did not write.
 Open
 ====
 
-- Hold at the fast corner in shift mode is +4.4 ps by our timing (+4.6 ps by
+- Hold at the fast corner in shift mode is +4.4 ps by the flow's timing (+4.6 ps by
   sign-off), just under the 5 ps that flat timing is expected to take away.
 - The rtl and record checks of sign-off fail, as described above.
 - The lane uses 72 ps of the 100 ps clk_core skew budget at the slow corner.
@@ -331,5 +331,5 @@ Open
   within the 200 ps limit. The capture flops are at 106-110 ps.
 - check_setup reports core_rst_n and rx_rst_n without an input delay in func
   mode (they carry only the reset bound), and clk_core in shift mode. In shift
-  mode OpenSTA passes no edge through the 20 clock gates, so our own timing
+  mode OpenSTA passes no edge through the 20 clock gates, so the flow's own timing
   leaves their 2,304 registers untimed, as at placement. Sign-off times them.

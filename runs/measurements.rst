@@ -285,8 +285,8 @@ eight lanes in one session) gave 1,114.4 ps and 445.5 ps at the slow corner,
 and 782.7 ps and 338.9 ps at the fast one. The report's sum of the top's
 arrival and the lane's share is thus 10 to 13 ps short of the flat figure,
 which is about the wire from the lane's clk_core pin to its first cell and
-the different slew there. Until a routed check shows the gap closed, we read
-the report's top figures with that allowance.
+the different slew there. Until a routed check shows the gap closed, the
+report's top figures are read with that allowance.
 
 Flat timing
 ===========

@@ -151,3 +151,24 @@ The stage was run again on the first ECO's routing, with these additions
   moved to a new buffer at their centre;
 - a buffer smaller than x6 that drives a lane input pin at more than 150 ps
   takes x6.
+
+The shift round upsized 587 buffers that drove lane input pins at 150 ps
+to over 1 ns (key broadcast and scan inputs), moved the 12 pins of the scan
+enable net that were over the limit to one buffer, and repaired hold on 6
+endpoints (26 buffers); the func round repaired setup on 1 endpoint (a
+threshold swap) and found no hold miss. The detailed route drew 1,187 nets
+in 44 min at 8 threads with 0 violations. On the final database:
+
+- make measure-top passed at both corners: insertion 590.8 ps at SS and
+  406.0 ps at FF, skew 89.6 and 74.2 ps without derate (derated spread
+  161.6 and 120.7 ps).
+- Flow timing: every hold check passes in both modes and corners (shift
+  hold +19.0 ps at SS and +9.9 ps at FF, where it had missed by 154.2 and
+  78.1 ps); setup at SS -45.5 ps on 2 endpoints, the key broadcast into
+  lane 0 again. The repair of long wires had put two BUFx16f on that path,
+  and the nets that the shift round had stripped were read from placement
+  estimates in the func round, which saw the path met.
+- The scan enable net still had 33 pins over 0.32 ns: the other loads of
+  the same net, behind the same chain of M2 and M3.
+- The detoured clock pin was routed again along the same detour (88.3 ps
+  at SS).

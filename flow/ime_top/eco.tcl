@@ -61,11 +61,46 @@ if {$step eq "route_attempt"} {
       incr destroyed
     }
   }
+  # Nets named in ECO_STRIP_NETS (a file, one name a line) lose their wires
+  # too, for example those that a sign-off run's routing check named.
+  if {[info exists ::env(ECO_STRIP_NETS)] && $::env(ECO_STRIP_NETS) ne ""} {
+    set f [open $::env(ECO_STRIP_NETS)]
+    foreach name [split [string trim [read $f]] "\n"] {
+      set name [string trim $name]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        # A bus bit is kept with its brackets escaped.
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 960 "ECO_STRIP_NETS names $name, which the design does not have."
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    close $f
+  }
+  # SPACING BESIDE THE SPINE
+  # After the second ECO of the spine build, sign-off's routing check found
+  # 28 M6 spacing violations between the spine's triple-width wires and
+  # signal nets that the ECO route had drawn beside them, which the router
+  # itself had reported clean. Every net that this route draws gets twice
+  # the spacing on the spine's layers (M6, M7), so that it keeps clear of
+  # the spine even where the router reads the spine's width as the
+  # default one.
+  if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
+    create_ndr -name eco_spaced -width "M6-M7 *1" -spacing "M6-M7 *2"
+  }
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr eco_spaced -net [$net getName]
+      }
     }
   }
   utl::info FLW 943 "Attempt strips $destroyed listed nets; $unrouted signal nets are without wires and routed again."

@@ -65,9 +65,12 @@ TAP_BALANCE = PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DI
 	CLOCK_SPINE_VT=SL CLOCK_TRIM_SKEW=$(CLOCK_TRIM_SKEW) CLOCK_TRIM_CELLS='$(CLOCK_TRIM_CELLS)' \
 	CLOCK_LANE_FIGURES=$(TAP_LANE_FIGURES) CLOCK_BALANCE_TOLERANCE=5 CLOCK_PIN_SLEW_STRIP=55
 
+# ECO_STRIP_NETS names a file of nets whose wires the route step strips as
+# well (for example the nets that a sign-off run's routing check named).
+ECO_STRIP_NETS ?=
 ECO_SESSION = PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/base \
 	WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' PYTHON=$(PYTHON) \
-	ECO_STRIP_NEIGHBOURS=$(ECO_STRIP_NEIGHBOURS)
+	ECO_STRIP_NEIGHBOURS=$(ECO_STRIP_NEIGHBOURS) ECO_STRIP_NETS=$(ECO_STRIP_NETS)
 
 top-eco:
 	test $(ECO_SPEF) -nt $(TOP_RESULTS)/5_2_route.odb
@@ -95,6 +98,11 @@ top-eco:
 	done
 	$(ECO_SESSION) ECO_STEP=route $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco.tcl \
 		> $(TOP_WORK)/eco_route.log 2>&1
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill and the route stage's outputs, after a route step of top-eco run on
+# its own (ECO_STEP=route).
+top-fill:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Each tap's arrival at its lane pin and its slew, at every corner, on the
