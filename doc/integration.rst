@@ -17,11 +17,12 @@ Clocks
 - clk_core at 1.0 GHz to the pin at the north centre. Inside the block the
   insertion is planned at 520 ps at the slow corner (port and root mux 80 ps,
   spine 220 ps, tap 40 ps, lane 180 ps), within the specification's limit of
-  600 ps. The routed top of the spine build measured 627.2 ps at SS and
-  417.6 ps at FF, with a skew of 108.2 and 85.6 ps over top and lanes
-  (*Top, spine on its own layers*), so the figure at SS is not met yet. The
-  Liberty model of the hand-off views carries the figure of the routed
-  block.
+  600 ps. After the routed ECO stage the top measured 590.1 ps at SS and
+  405.5 ps at FF, with a skew of 89.6 and 74.0 ps over top and lanes
+  without derate (*Top, routed ECO stage on the spine build*, third pass);
+  the chip's tree should match the block's clk_core pin to those figures.
+  The Liberty model of the hand-off views carries the figure of the routed
+  block it was written from, which is still the closure top (below).
 - rx0_clk to rx7_clk, each the forwarded 400 MHz clock of one PHY slice, to
   the pin under its lane. The clock must run freely while the slice is trained,
   and its data and side-band must meet the input window at the pins.

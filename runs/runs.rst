@@ -196,6 +196,36 @@ global router's overflow for later ones.
      - 0 (detailed route)
      - 180,580 um² die
 
+   * - `top_eco`_ (first ECO pass, ime_top_c11)
+     - abdde22 RTL, 5818179 flow
+     - GDS
+     - -17.1 (flow, extracted)
+     - -34
+     - -154.2 (shift, SS)
+     - 0
+     - 0 (detailed route)
+     - 180,580 um² die
+
+   * - `top_eco`_ (second ECO pass, ime_top_c12)
+     - abdde22 RTL, 87fd46d flow
+     - GDS
+     - -45.5 (flow, extracted)
+     - -51
+     - +6.8 (func, FF)
+     - 0
+     - 0 (detailed route)
+     - 180,580 um² die
+
+   * - `top_eco`_ (third ECO pass, ime_top_c13)
+     - abdde22 RTL, 427fc39 / b8f420c flow
+     - GDS
+     - -4.3 (flow, extracted)
+     - -4
+     - +6.3 (func, FF)
+     - 0
+     - 0 (detailed route)
+     - 180,580 um² die
+
 .. _lane_placement: lane_placement.rst
 .. _top_placement: top_placement.rst
 .. _lane_route: lane_route.rst
@@ -204,6 +234,7 @@ global router's overflow for later ones.
 .. _lane_closure: lane_closure.rst
 .. _top_closure: top_closure.rst
 .. _top_spine: top_spine.rst
+.. _top_eco: top_eco.rst
 
 Function runs are recorded in `function.rst <function.rst>`_, coverage and
 mutants in `coverage.rst <coverage.rst>`_, the scan shift simulation in

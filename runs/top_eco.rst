@@ -172,3 +172,73 @@ in 44 min at 8 threads with 0 violations. On the final database:
   the same net, behind the same chain of M2 and M3.
 - The detoured clock pin was routed again along the same detour (88.3 ps
   at SS).
+
+Sign-off of the second ECO (``build/signoff/c12_top``, -j 6): SIGNOFF
+FAIL, 25 checks pass. All hold checks pass in both modes at every corner.
+Open: setup -45.5 ps at SS on 2 endpoints; 33 pins over the slew limit at
+SS; the clock pin at 82.9 ps at TT. Failed: routing, with 28 M6 spacing
+violations between the spine's nets (clock_spine_3, 4, 7 and 8) and 13
+signal nets that the ECO route had drawn beside them (key_load_hash[33]
+among them), which the router had reported clean. The first ECO's routing
+had passed the same check. Flat timing at SS in functional mode read
+-127.4 ps (TNS -9.3 ns) inside lane 0 behind the key broadcast, whose lane
+pin still saw 339 ps of slew behind its new x6 driver; in shift mode it
+read the lanes' deselected D pins and rx reset removal as before. Scan shift
+passed 112 of 112.
+
+Third ECO (build/flow/ime_top_c13)
+==================================
+
+The stage was run again on the second ECO's routing (flow of 427fc39 for
+the tap balance and the repair rounds, b8f420c for the route step):
+
+- every load of a net still over the slew limit on its extracted wires goes
+  into a group of at most 8 along the net's longer side, each behind its
+  own buffer (the scan enable net: 67 loads in 9 groups);
+- the func round repairs setup with a 20 ps margin (5 endpoints, 6 cells);
+- the detoured clock pin gets a BUFx12f beside it (88.3 to 7.4 ps of slew
+  at SS, arrival 524.6 ps against the latest register's 551.5 ps);
+- port buffers keep their cell (a larger scan_in port buffer overlapped its
+  fixed neighbour and stopped the first try at placement);
+- the route step strips the 13 nets that the second ECO's sign-off named,
+  and gives every net that it draws twice the spacing on M6 and M7.
+
+The shift round split the scan enable net (67 loads in 9 groups) and
+repaired hold on 1 endpoint; the func round repaired setup on 5 endpoints
+(6 cells, 5 of them threshold swaps) and found no hold miss. The detailed
+route drew 90 nets, the 13 named ones among them, in 41 min at 8 threads
+with 0 violations. On the final database:
+
+- make measure-top passed at both corners: insertion 590.1 ps at SS and
+  405.5 ps at FF, skew 89.6 and 74.0 ps without derate (derated spread
+  161.5 and 120.5 ps); the worst register clock pin is 28.3 ps at FF and
+  the worst clock pin of all 39.0 ps at SS (u_lane5/scan_clk); SLVT 2.1%
+  of cells (1,312 of 61,812); the rx figures as in the first ECO.
+- Flow timing: every hold check passes in both modes and corners; setup at
+  SS -4.3 ps on one endpoint (key_load_valid into lane 7's pin); no pin
+  over the slew limit at SS or FF.
+- Flat timing: functional hold passes at both corners and functional setup
+  at FF; functional setup at SS reads -75.7 ps (TNS -9.1 ns) inside lane 7
+  behind the key broadcast. Shift mode shows the lanes' deselected D pins
+  and rx reset removal as before.
+- Scan shift through every chain of the final netlist: 112 of 112.
+
+A threshold-only ECO for the last setup miss (``make top-eco-vt``,
+eco_vt.tcl) swapped one cell and left -4.3 ps: the path's buffers are
+SLVT already. Its first try let the repairer change BUFx10 into BUFx12f,
+which is wider, under ``-match_cell_footprint``; the stage now allows only
+threshold swaps and stops on any other change, and that database was
+discarded.
+
+Sign-off of the third ECO (``build/signoff/c13_top``, -j 8, 47 min;
+runs/signoff/ime_top_run.txt): SIGNOFF FAIL, 24 checks pass, drc among
+them (3 of 3 items on 364 of 1,820 windows). Every item of clocks and
+electrical passes, and those checks failed only because their pending rows
+had nothing left under them (the rows are removed). slack stays open on
+setup -4.3 ps at SS (1 of 20,577 endpoints); every hold item passes.
+routing fails on one M6 spacing violation, clock_spine_7 beside
+key_load_hash[33] at (746.868, 95.744) um: the double spacing took the 28
+violations of the second pass to this one. levels failed because the
+lane's passing sign-off report had been deleted from ``build/signoff``
+before the run, so the check read an older, failing lane report; the lane's
+database is unchanged and its sign-off was run again.

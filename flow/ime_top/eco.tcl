@@ -63,6 +63,7 @@ if {$step eq "route_attempt"} {
   }
   # Nets named in ECO_STRIP_NETS (a file, one name a line) lose their wires
   # too, for example those that a sign-off run's routing check named.
+  set listed_nets {}
   if {[info exists ::env(ECO_STRIP_NETS)] && $::env(ECO_STRIP_NETS) ne ""} {
     set f [open $::env(ECO_STRIP_NETS)]
     foreach name [split [string trim [read $f]] "\n"] {
@@ -79,6 +80,7 @@ if {$step eq "route_attempt"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
+      lappend listed_nets $net
     }
     close $f
   }
@@ -92,6 +94,15 @@ if {$step eq "route_attempt"} {
   # default one.
   if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
     create_ndr -name eco_spaced -width "M6-M7 *1" -spacing "M6-M7 *2"
+  }
+  # A net that a sign-off run's routing check named (ECO_STRIP_NETS) gets
+  # three times the spacing there: after the third ECO one such net, drawn
+  # again at twice the spacing, still broke M6 spacing at one place.
+  if {[$block findNonDefaultRule eco_spaced_wide] eq "NULL"} {
+    create_ndr -name eco_spaced_wide -width "M6-M7 *1" -spacing "M6-M7 *3"
+  }
+  foreach net $listed_nets {
+    assign_ndr -ndr eco_spaced_wide -net [$net getName]
   }
   set unrouted 0
   foreach net [$block getNets] {

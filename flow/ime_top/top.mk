@@ -100,6 +100,19 @@ top-eco:
 		> $(TOP_WORK)/eco_route.log 2>&1
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
 
+# THRESHOLD ECO
+# The last setup misses, by cells of the same footprint only, on the routed
+# database and the SPEF extracted from it (eco_vt.tcl); no wire changes, so
+# fill, the route stage's outputs and top-final follow without a route.
+ECO_VT_MARGIN ?= 10
+top-eco-vt:
+	test $(ECO_SPEF) -nt $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_vt.odb
+	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(TOP_RESULTS) LANE_VIEWS=$(LANE_VIEWS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+		ECO_SPEF=$(ECO_SPEF) ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco_vt.tcl > $(TOP_WORK)/eco_vt.log 2>&1
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
+
 # Fill and the route stage's outputs, after a route step of top-eco run on
 # its own (ECO_STEP=route).
 top-fill:

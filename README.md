@@ -18,18 +18,25 @@ notes for the chip team are there too.
 The lane is signed off: its recording sign-off run on the closure build
 ends in SIGNOFF PASS (27 checks). The top is not signed off. The closure RTL
 (8 S-boxes, reset relay tree, result relays, scan_out gates) is frozen at
-abdde22 and passes the bench, the unit benches, coverage and mutants. After
-the closure build (run record top_closure), the top was built again on the
-same RTL (flow of 921aef6, run record top_spine): this spine build routes
-the clock spine on M6 and M7 and repairs hold after the tree, which the
-closure build did not. Its sign-off run passes 25 checks and leaves slack,
-clocks and electrical open. What is open is listed
-below and in `signoff/pending`. Release 1.0 has not been made.
+abdde22 and passes the bench, the unit benches, coverage and mutants. The
+top was built on that RTL with the clock spine on M6 and M7 (run record
+top_spine), and its routed database was taken through the routed ECO stage
+three times (run record top_eco, work folder `build/flow/ime_top_c13`).
+On that database the clk_core insertion and skew targets are met at both
+corners. Its recording sign-off run ends in SIGNOFF FAIL with 24 checks
+passing: setup misses by 4.3 ps at SS on one endpoint (open); routing fails
+on one M6 spacing violation between the spine and a net that an ECO route
+drew beside it; clocks and electrical failed only on their stale pending
+rows, since every item under them passes (the rows are removed); levels
+failed because the lane's passing sign-off report had been deleted from
+`build/signoff` before the run (the lane's sign-off was run again). What is
+open is listed below and in `signoff/pending`. Release 1.0 has not been
+made.
 
 ![The routed top](runs/ime_top_routed.png)
 
 The routed top of the spine build (run top_spine, abdde22 RTL, 921aef6 flow),
-drawn by `make top-picture`: the eight lanes (blue) along the south edge with
+drawn by `make top-picture` before the ECO stage: the eight lanes (blue) along the south edge with
 the keep-out (hatched) between lanes 3 and 4, each lane's bank pair (orange)
 above it, and the clk_core spine (red) from the root at the north centre to
 one tap above each lane's clock pin. Straps and signal wiring are left out.
@@ -58,13 +65,13 @@ measured" means no run has produced the figure yet.
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
 | clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
-| clk_core setup at SS, top, routed | 1.0 GHz | -229.7 ps by sign-off (147 endpoints), routed without repair on the global routes; -39.9 ps by the flow's timing on a second routing of the same tree with that repair | top_spine, 921aef6 |
-| hold, top, routed | 0 ps | by sign-off: -16.2 ps func FF (53 endpoints), -95.2 ps reg_rdata output FF (30), -160.9 ps shift SS (9), -93.8 ps shift FF (25) | top_spine, 921aef6 |
-| clk_core insertion, top and lanes | 600 ps | 627.2 ps at SS (fails by 27 ps), 417.6 ps at FF, routed and extracted | top_spine, 921aef6 |
-| clk_core skew, top and lanes | 100 ps | 108.2 ps at SS (fails), 85.6 ps at FF without derate; derated spread 183.9 / 134.4 ps | top_spine, 921aef6 |
-| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_spine, 921aef6 |
-| SLVT share, top | 32% | 1.0% (595 of 60,185 cells) | top_spine, 921aef6 |
-| sign-off, top | SIGNOFF PASS | not signed off: the spine build's recording run passes 25 checks (drc clean on the windows run, crossings, recovery); slack, clocks and electrical open (rows of `signoff/pending`) | top_spine, runs/signoff/ime_top_run.txt, 921aef6 |
+| clk_core setup at SS, top, routed | 1.0 GHz | -4.3 ps by sign-off on 1 of 20,577 endpoints (key_load_valid into lane 7) after three ECO passes; -229.7 ps (147 endpoints) on the spine build before them | top_eco (build ime_top_c13), 427fc39 / b8f420c |
+| hold, top, routed | 0 ps | every hold check passes by sign-off in both modes at SS, TT and FF, the reg_rdata outputs included | top_eco (ime_top_c13), 427fc39 / b8f420c |
+| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage) | top_eco (ime_top_c13), 427fc39 / b8f420c |
+| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c13), 427fc39 / b8f420c |
+| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c13), 427fc39 / b8f420c |
+| SLVT share, top | 32% | 2.1% (1,312 of 61,812 cells) | top_eco (ime_top_c13), 427fc39 / b8f420c |
+| sign-off, top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on ime_top_c13 with 24 checks passing, drc among them; routing fails (1 M6 spacing violation beside the spine), slack open (setup -4.3 ps, 1 endpoint); every item of clocks and electrical passes (they failed on stale pending rows, now removed); levels failed on a deleted lane report | top_eco, runs/signoff/ime_top_run.txt, 427fc39 / b8f420c |
 
 The routed lane of an earlier build (run lane_route) is drawn in
 `runs/ime_lane_routed.png`.
@@ -80,39 +87,43 @@ every top port, each receive buffer under its lane pin (the rx figures pass
 from the top's ports on every lane at both corners); lockup latches at the
 top; the top's die within its goal; the spine routed on M6 and M7 under a
 rule the deck allows (spine build); hold repair after the tree that runs;
-repair of slew and setup on the global routes; a routed ECO stage that
-strips only what changed and retries on DRT-1231; `make handoff`, `make
+repair of slew and setup on the global routes; `make handoff`, `make
 top-picture` and `make signoff` (the last not run end to end).
 
-Open, on the spine build (top_spine record) unless said otherwise:
+Closed on the spine build by the routed ECO stage (top_eco record,
+ime_top_c13): clk_core insertion (590.1 ps at SS) and skew (89.6 ps) over
+top and lanes at both corners, by the spine's buffers in their SLVT flavour
+and a buffer after each early branch; every hold check in both modes at
+every corner, the reg_rdata outputs included; slew at every pin and
+corner (666 pins over before), the long clock roots included; port skew
+and clock-pin slew.
 
-- clk_core insertion 627.2 ps at SS against 600 ps, and skew 108.2 ps
-  against 100 ps; both pass at FF (417.6 and 85.6 ps). The top's register
-  trees spread over 108 ps without derate, while the lanes' registers sit
-  within 54 ps of each other; the tap balance stage was not run.
-- Setup at SS, -229.7 ps in the request intake by sign-off, since
-  this build was routed without the repair on the global routes. Its tree,
-  routed again with that repair (second routing in the top_spine record),
-  reads -39.9 ps routed by the flow's timing (TNS -232 ps), with hold as
-  before; no sign-off run was made on it.
-- Hold by sign-off: -16.2 ps in functional mode at FF (53 endpoints),
-  -95.2 ps at 30 reg_rdata outputs at FF, and -160.9 / -93.8 ps in shift
-  mode at SS / FF (9 / 25 endpoints); no routed ECO round was run on this
-  build.
-- Slew: the roots of the scan_clk tree and of the cfg_clk mux copy read
-  1.35 and 1.71 ns, since the tree builder's long-wire repair, which split
-  every spine segment, was left out; the tree stage repairs them from
-  7b28441, which no build has used yet.
-- Sign-off clocks: port registers 55.2 ps from the mean at SS (50 allowed)
-  and one clock pin at 85.4 ps of slew at TT (60 allowed). DRC is clean on
-  the windows that the deck ran (364 of 1,820).
-- Slew on 666 pins at SS by sign-off, the worst the two long clock roots
-  above.
-- Flat timing agrees with sign-off in functional mode; in shift mode it
-  also shows hold misses inside the lanes (deselected D pins, and removal at
-  the rx reset synchronizers, which the lanes' views carry no arc for). The
-  scan shift simulation passes on the spine build (112 checks). `make
-  handoff` has not been run on it.
+Open, on ime_top_c13 (top_eco record) unless said otherwise:
+
+- Setup at SS: -4.3 ps on one endpoint by sign-off, key_load_valid into
+  lane 7's pin, whose buffers are already SLVT (a threshold-only ECO found
+  nothing to swap). A fourth ECO pass with setup repair and the net drawn
+  again was started on it (``build/flow/ime_top_c15``); its result is not
+  part of these figures.
+- Routing: one M6 spacing violation between the spine (clock_spine_7) and
+  key_load_hash[33], which an ECO route drew beside it and reported clean.
+  After the second pass there were 28 such violations; each net that an
+  ECO route draws now gets twice the spacing on M6 and M7, which left this
+  one.
+- Flat timing at SS in functional mode: -75.7 ps (TNS -9.1 ns) inside the
+  lanes behind the key broadcast, whose long wires reach the lane pins with
+  slow edges; a lane's input pins carry no slew limit in its view, and the
+  view's check at the pin reads -4.3 ps. The lanes' views were
+  characterized with a sharp edge there. In shift mode flat timing also
+  shows hold misses inside the lanes (deselected D pins, and removal at the
+  rx reset synchronizers, which the lanes' views carry no arc for). Flat
+  functional timing at FF passes.
+- The ECO stage ran three times on this build, with the flow changed
+  between passes (5818179, 87fd46d, 427fc39 and b8f420c); `make signoff`
+  runs it twice with the last flow, which has not been tried from a clean
+  checkout.
+- `make handoff` has not been run on ime_top_c13; the integration notes'
+  manifest still names the closure top.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
@@ -148,6 +159,8 @@ Verilog, Python 3 with pytest, and rumur for the protocol models.
 | `make lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-abstract` | the lane from synthesis to GDS and its views (`LANE_VIEW_SOURCE=6_final`) |
 | `make top-floorplan top-place top-check top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views`; `top-check` holds the top's floorplan (keep-out on every layer, macro orientation, pin sides, channels, port buffers, routing layers) and runs in `make signoff`, not in CI, because a top floorplan needs the top's synthesis and the lane's views |
 | `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route; it reads the lane's spread from `make measure-lane CORNER=slow` |
+| `make top-eco-vt` | a threshold-only ECO on the routed top for the last setup misses (no cell moves, no wire changes), then fill; it stops on any change other than a threshold swap |
+| `make top-fill` | fill and the route stage's outputs after a route step of `top-eco` run on its own |
 | `make top-tap-report` | each tap's arrival at its lane pin and its slew at SS, TT and FF on the final database |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts; fails when any fails |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode) and a manifest, into `build/handoff` |
