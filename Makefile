@@ -58,7 +58,9 @@ include scripts/picture.mk
 # round, then one detailed route) reads parasitics extracted from the
 # routing before it, so top-final runs before it and again after it. It runs
 # twice: the second pass sees the first one's routed wires, which moved
-# setup, shift hold and slew on the spine build (runs/top_eco.rst). The tap balance
+# setup, shift hold and slew on the spine build (runs/top_eco.rst). That
+# build took four passes while the stage itself was being changed, and this
+# sequence has not been run from a clean checkout. The tap balance
 # reads the lane's spread at the slow corner from make measure-lane, and
 # goes before the hold rounds, which would otherwise repair against a clock
 # that the balance then moves.

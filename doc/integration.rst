@@ -19,10 +19,10 @@ Clocks
   spine 220 ps, tap 40 ps, lane 180 ps), within the specification's limit of
   600 ps. After the routed ECO stage the top measured 590.1 ps at SS and
   405.5 ps at FF, with a skew of 89.6 and 74.0 ps over top and lanes
-  without derate (*Top, routed ECO stage on the spine build*, third pass);
+  without derate (*Top, routed ECO stage on the spine build*, fourth pass);
   the chip's tree should match the block's clk_core pin to those figures.
   The Liberty model of the hand-off views carries the figure of the routed
-  block it was written from, which is still the closure top (below).
+  block it was written from (the fourth pass, below).
 - rx0_clk to rx7_clk, each the forwarded 400 MHz clock of one PHY slice, to
   the pin under its lane. The clock must run freely while the slice is trained,
   and its data and side-band must meet the input window at the pins.
@@ -238,30 +238,30 @@ the routed tree, with every port budget referred to the register that the
 constraints choose there.
 
 The current views were built with ``make handoff
-LANE_WORK=build/flow/ime_lane TOP_WORK=build/flow/ime_top_c8
-HANDOFF_DIR=build/handoff_h9 NUM_CORES=2``, work tree on top of 79c0a80. The
-top is the routed top of the closure build (*Top, closure rebuild*), which is
-not yet signed off, so the top's views and every figure read from them are
-those of an unsigned database. The lane is the signed-off lane of the closure
-rebuild. In that run the fast view's clock-to-output was below the slow
-view's on every arc that was read:
+LANE_WORK=build/flow/ime_lane TOP_WORK=build/flow/ime_top_c15
+HANDOFF_DIR=build/handoff_c15 NUM_CORES=2`` on commit dac7a72 (about 9
+minutes). The top is the routed top after the fourth pass of the routed ECO
+stage (*Top, routed ECO stage on the spine build*); the lane is the
+signed-off lane of the closure rebuild. In that run the fast view's
+clock-to-output was below the slow view's on every arc that was read:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Top output, cell_rise at 2.88 fF
+   * - Top output, cell_rise at 2.88 fF, first slew
      - slow
      - fast
    * - reg_rdata[0] from cfg_clk
-     - 1079.4 ps
-     - 617.5 ps
+     - 1396.9 ps
+     - 787.8 ps
    * - axi_rdata[0] from clk_core
-     - 833.5 ps
-     - 540.1 ps
+     - 647.5 ps
+     - 406.9 ps
 
 Note that one cell of the routed top, the copy of the cfg_clk mux made by
 timing repair (``clone_1_u_cfg_clock_mux/u_mux``), has a slash in its flat
-name. Reading the SPEF back gives 19 warnings on it, and the top's Liberty
-was written with those connections unannotated. The manifest lists such
+name. Reading the SPEF back gives 15 warnings on it in each corner's
+session (19 on the closure top), and the top's Liberty was written with
+those connections unannotated. The manifest lists such
 warnings for each corner.

@@ -18,17 +18,17 @@ ime_lane,wire_length_um,161543
 ime_top,bench_line_cycles,100
 ime_top,bench_release_latency_cycles,19
 ime_top,bench_sboxes,8
-ime_top,cell_area_um2,8397.61
+ime_top,cell_area_um2,8397.73
 ime_top,core_area_um2,173524
 ime_top,die_area_um2,180581
 ime_top,excepted_endpoints,17030
 ime_top,exceptions,22
-ime_top,hold_slack_ns,0.010118
+ime_top,hold_slack_ns,0.010139
 ime_top,line_cycles_scaled_to_16_sboxes,50
 ime_top,max_delays_ns,0.8
 ime_top,period_ns,1
-ime_top,power_mw,216.338
-ime_top,setup_slack_ns,-0.004276
+ime_top,power_mw,216.343
+ime_top,setup_slack_ns,0.01168
 ime_top,synth_cells,51609
 ime_top,timed_endpoints,39609
-ime_top,wire_length_um,1.19371e+06
+ime_top,wire_length_um,1.19376e+06

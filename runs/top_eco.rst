@@ -242,3 +242,45 @@ violations of the second pass to this one. levels failed because the
 lane's passing sign-off report had been deleted from ``build/signoff``
 before the run, so the check read an older, failing lane report; the lane's
 database is unchanged and its sign-off was run again.
+
+Fourth ECO (build/flow/ime_top_c15)
+===================================
+
+The stage was run once more on the third ECO's routing, with the func
+round alone (``ECO_TAP_BALANCE=0 ECO_MODES=func``, flow of dac7a72), and the
+route step run by itself with ``ECO_STRIP_NETS`` naming key_load_hash[33],
+which the third ECO's sign-off had named, so that the router drew it again
+at three times the spacing on M6 and M7. The func round repaired setup on 3
+endpoints (5 cells, 2 of them upsized) and found no hold miss. The route
+drew 9 nets in 44 min at 8 threads with 0 violations.
+
+On the final database:
+
+- make measure-top passed at both corners with the third ECO's figures:
+  insertion 590.1 ps at SS and 405.5 ps at FF, skew 89.6 and 74.0 ps
+  without derate (derated spread 161.5 and 120.5 ps); SLVT 2.1% of cells
+  (1,314 of 61,812). make top-tap-report: the lane pins lie within 11.1 ps
+  of each other at SS, 8.7 at TT and 10.3 at FF without derate.
+- Flow timing: setup at SS +11.7 ps (key_load_valid into lane 7), every
+  hold check positive in both modes and corners (worst +6.8 ps at FF in
+  functional mode), no pin over the slew limit.
+- Flat timing: functional hold passes at both corners and functional setup
+  at FF. Functional setup at SS reads -70.4 ps (TNS -6.5 ns) inside lane 7
+  behind the key broadcast, where sign-off's check at the lane pin passes;
+  shift mode shows the lanes' deselected D pins and rx reset removal as
+  before.
+- make handoff built every view from this database in about 9 minutes
+  (``build/handoff_c15``).
+
+A first sign-off run on this database (``build/signoff/c15_top``) passed
+every item of slack, clocks and electrical and failed only on the slack
+row of ``signoff/pending``, which had nothing left under it; it was stopped
+before its routing and drc checks, the row was removed (7b3de43), and the
+recording run was made again:
+``build/signoff/c15_rec``, -j 12, 32 min (runs/signoff/ime_top_run.txt):
+SIGNOFF FAIL, 28 checks pass, slack, clocks, electrical, drc and levels
+among them. routing fails on one M6 spacing violation between
+clock_spine_7 and key_load_hash[33] at (746.868, 95.744) um, the same place
+as after the third ECO although the net was drawn again at three times the
+spacing on M6 and M7; the detailed router reports the routing clean. Its
+cause was not found, and it is the one item of ``signoff/pending``.

@@ -21,17 +21,13 @@ ends in SIGNOFF PASS (27 checks). The top is not signed off. The closure RTL
 abdde22 and passes the bench, the unit benches, coverage and mutants. The
 top was built on that RTL with the clock spine on M6 and M7 (run record
 top_spine), and its routed database was taken through the routed ECO stage
-three times (run record top_eco, work folder `build/flow/ime_top_c13`).
-On that database the clk_core insertion and skew targets are met at both
-corners. Its recording sign-off run ends in SIGNOFF FAIL with 24 checks
-passing: setup misses by 4.3 ps at SS on one endpoint (open); routing fails
-on one M6 spacing violation between the spine and a net that an ECO route
-drew beside it; clocks and electrical failed only on their stale pending
-rows, since every item under them passes (the rows are removed); levels
-failed because the lane's passing sign-off report had been deleted from
-`build/signoff` before the run (the lane's sign-off was run again). What is
-open is listed below and in `signoff/pending`. Release 1.0 has not been
-made.
+four times (run record top_eco, work folder `build/flow/ime_top_c15`). On
+that database the clk_core insertion and skew targets are met at both
+corners, and its recording sign-off run passes 28 checks, slack, clocks,
+electrical and drc among them, and ends in SIGNOFF FAIL on one check:
+routing, with one M6 spacing violation between the spine and a net that an
+ECO route drew beside it. That item is the one row of `signoff/pending`.
+Release 1.0 has not been made.
 
 ![The routed top](runs/ime_top_routed.png)
 
@@ -65,13 +61,13 @@ measured" means no run has produced the figure yet.
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
 | clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
-| clk_core setup at SS, top, routed | 1.0 GHz | -4.3 ps by sign-off on 1 of 20,577 endpoints (key_load_valid into lane 7) after three ECO passes; -229.7 ps (147 endpoints) on the spine build before them | top_eco (build ime_top_c13), 427fc39 / b8f420c |
-| hold, top, routed | 0 ps | every hold check passes by sign-off in both modes at SS, TT and FF, the reg_rdata outputs included | top_eco (ime_top_c13), 427fc39 / b8f420c |
-| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage) | top_eco (ime_top_c13), 427fc39 / b8f420c |
-| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c13), 427fc39 / b8f420c |
-| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c13), 427fc39 / b8f420c |
-| SLVT share, top | 32% | 2.1% (1,312 of 61,812 cells) | top_eco (ime_top_c13), 427fc39 / b8f420c |
-| sign-off, top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on ime_top_c13 with 24 checks passing, drc among them; routing fails (1 M6 spacing violation beside the spine), slack open (setup -4.3 ps, 1 endpoint); every item of clocks and electrical passes (they failed on stale pending rows, now removed); levels failed on a deleted lane report | top_eco, runs/signoff/ime_top_run.txt, 427fc39 / b8f420c |
+| clk_core setup at SS, top, routed | 1.0 GHz | met by sign-off at every corner in both modes after four ECO passes (+11.7 ps at SS by the flow's timing); -229.7 ps (147 endpoints) on the spine build before them | top_eco (build ime_top_c15), dac7a72 |
+| hold, top, routed | 0 ps | every hold check passes by sign-off in both modes at SS, TT and FF, the reg_rdata outputs included | top_eco (ime_top_c15), dac7a72 |
+| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage) | top_eco (ime_top_c15), dac7a72 |
+| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c15), dac7a72 |
+| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c15), dac7a72 |
+| SLVT share, top | 32% | 2.1% (1,314 of 61,812 cells) | top_eco (ime_top_c15), dac7a72 |
+| sign-off, top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on ime_top_c15 with 28 checks passing (slack, clocks, electrical, drc, levels among them); routing fails on one M6 spacing violation beside the spine (the row of `signoff/pending`) | top_eco, runs/signoff/ime_top_run.txt, dac7a72 |
 
 The routed lane of an earlier build (run lane_route) is drawn in
 `runs/ime_lane_routed.png`.
@@ -91,45 +87,39 @@ repair of slew and setup on the global routes; `make handoff`, `make
 top-picture` and `make signoff` (the last not run end to end).
 
 Closed on the spine build by the routed ECO stage (top_eco record,
-ime_top_c13): clk_core insertion (590.1 ps at SS) and skew (89.6 ps) over
+ime_top_c15): clk_core insertion (590.1 ps at SS) and skew (89.6 ps) over
 top and lanes at both corners, by the spine's buffers in their SLVT flavour
-and a buffer after each early branch; every hold check in both modes at
-every corner, the reg_rdata outputs included; slew at every pin and
-corner (666 pins over before), the long clock roots included; port skew
-and clock-pin slew.
+and a buffer after each early branch; setup and hold by sign-off in both
+modes at every corner, the reg_rdata outputs included; slew at every pin
+and corner (666 pins over before), the long clock roots included; port
+skew and clock-pin slew. `make handoff` has been run on this database.
 
-Open, on ime_top_c13 (top_eco record) unless said otherwise:
+Open, on ime_top_c15 (top_eco record) unless said otherwise:
 
-- Setup at SS: -4.3 ps on one endpoint by sign-off, key_load_valid into
-  lane 7's pin, whose buffers are already SLVT (a threshold-only ECO found
-  nothing to swap). A fourth ECO pass with setup repair and the net drawn
-  again was started on it (``build/flow/ime_top_c15``); its result is not
-  part of these figures.
 - Routing: one M6 spacing violation between the spine (clock_spine_7) and
-  key_load_hash[33], which an ECO route drew beside it and reported clean.
-  After the second pass there were 28 such violations; each net that an
-  ECO route draws now gets twice the spacing on M6 and M7, which left this
-  one.
-- Flat timing at SS in functional mode: -75.7 ps (TNS -9.1 ns) inside the
-  lanes behind the key broadcast, whose long wires reach the lane pins with
-  slow edges; a lane's input pins carry no slew limit in its view, and the
-  view's check at the pin reads -4.3 ps. The lanes' views were
-  characterized with a sharp edge there. In shift mode flat timing also
-  shows hold misses inside the lanes (deselected D pins, and removal at the
-  rx reset synchronizers, which the lanes' views carry no arc for). Flat
-  functional timing at FF passes.
-- The ECO stage ran three times on this build, with the flow changed
-  between passes (5818179, 87fd46d, 427fc39 and b8f420c); `make signoff`
-  runs it twice with the last flow, which has not been tried from a clean
-  checkout.
-- `make handoff` has not been run on ime_top_c13; the integration notes'
-  manifest still names the closure top.
+  key_load_hash[33] at (746.868, 95.744) um, which the detailed router
+  reports clean. After the second ECO pass there were 28 such violations;
+  each net that an ECO route draws now gets twice the spacing on M6 and M7,
+  which left this one, and drawing the net again at three times the
+  spacing left it at the same place. Its cause was not found.
+- Flat timing at SS in functional mode: -70.4 ps (TNS -6.5 ns) inside lane
+  7 behind the key broadcast, whose long wires reach the lane pins with slow
+  edges; a lane's input pins carry no slew limit in its view, and
+  sign-off's check at the pin passes. The lanes' views were characterized
+  with a sharp edge there. In shift mode flat timing also shows hold misses
+  inside the lanes (deselected D pins, and removal at the rx reset
+  synchronizers, which the lanes' views carry no arc for). Flat functional
+  timing at FF passes. Scan shift passes through every chain (112 of 112).
+- The ECO stage ran four times on this build, with the flow changed between
+  passes (5818179, 87fd46d, 427fc39 with b8f420c, dac7a72), and the fourth
+  pass took a net list from a sign-off run; `make signoff` runs the stage
+  twice with the last flow, which has not been tried from a clean checkout.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
   integration note for the write path).
 - The copy of the cfg_clk mux made by timing repair has a slash in its flat
-  name, and SPEF read back warns on it (19 warnings); the top's Liberty
+  name, and SPEF read back warns on it (15 warnings a corner in make handoff); the top's Liberty
   views are written with those connections unannotated.
 
 ## Release 1.0
