@@ -85,24 +85,55 @@ if {$step eq "route_attempt"} {
     close $f
   }
   # SPACING BESIDE THE SPINE
-  # After the second ECO of the spine build, sign-off's routing check found
-  # 28 M6 spacing violations between the spine's triple-width wires and
-  # signal nets that the ECO route had drawn beside them, which the router
-  # itself had reported clean. Every net that this route draws gets twice
-  # the spacing on the spine's layers (M6, M7), so that it keeps clear of
-  # the spine even where the router reads the spine's width as the
-  # default one.
+  # The spine's wires on M6 and M7 are three times the minimum width, and
+  # the layers' spacing table asks 72 nm beside a wire that wide. On a
+  # database whose spine is already routed, the router reads the spine's
+  # wires at the default width: after the second ECO of the spine build,
+  # sign-off's routing check found 28 M6 spacing violations between the
+  # spine and nets that the ECO route had drawn beside it, which the router
+  # had reported clean, and after the fourth one such net sat 64 nm from the
+  # spine's true edge, exactly three minimum spacings from the edge of a
+  # default-width wire on the spine's centre line. Every net that this
+  # route draws therefore gets, on the spine's layers, the spacing that
+  # clears the true wire when measured from the default-width one:
+  # half the spine's width, plus the table's spacing for that width, less
+  # half the default width, rounded up to a multiple of the minimum spacing
+  # (4 times on ASAP7's M6 and M7: 48 + 72 - 16 = 104 nm, so 128 nm).
+  set tech [ord::get_db_tech]
+  set spine_rule [$block findNonDefaultRule clock_spine]
+  if {$spine_rule eq "NULL"} {
+    utl::error FLW 962 "ECO route: the design has no clock_spine rule."
+  }
+  # The spine's layers are those on which its rule widens the wire.
+  set clearance {}
+  foreach layer [$tech getLayers] {
+    set layer_rule [$spine_rule getLayerRule $layer]
+    if {[$layer getType] ne "ROUTING" || $layer_rule eq "NULL"} {
+      continue
+    }
+    set width [$layer_rule getWidth]
+    if {$width > [$layer getWidth]} {
+      set need [expr {$width / 2 + [$layer findV55Spacing $width 0] - [$layer getWidth] / 2}]
+      dict set clearance [$layer getName] \
+        [expr {max(2, int(ceil(double($need) / [$layer getSpacing]))) * [$layer getSpacing]}]
+    }
+  }
+  if {[dict size $clearance] == 0} {
+    utl::error FLW 963 "ECO route: the clock_spine rule widens no layer."
+  }
   if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
-    create_ndr -name eco_spaced -width "M6-M7 *1" -spacing "M6-M7 *2"
+    create_ndr -name eco_spaced -width [join [lmap name [dict keys $clearance] { list $name *1 }]] \
+      -spacing [join [lmap name [dict keys $clearance] { list $name *2 }]]
   }
-  # A net that a sign-off run's routing check named (ECO_STRIP_NETS) gets
-  # three times the spacing there: after the third ECO one such net, drawn
-  # again at twice the spacing, still broke M6 spacing at one place.
-  if {[$block findNonDefaultRule eco_spaced_wide] eq "NULL"} {
-    create_ndr -name eco_spaced_wide -width "M6-M7 *1" -spacing "M6-M7 *3"
+  set rule [$block findNonDefaultRule eco_spaced]
+  dict for {name spacing} $clearance {
+    [$rule getLayerRule [$tech findLayer $name]] setSpacing $spacing
+    utl::info FLW 961 "ECO-routed nets keep [expr {$spacing / double([$block getDbUnitsPerMicron])}] um from other wires on $name."
   }
+  # A database from an earlier pass may hold the wider rule that nets named
+  # in ECO_STRIP_NETS once took; those nets now take the common one.
   foreach net $listed_nets {
-    assign_ndr -ndr eco_spaced_wide -net [$net getName]
+    assign_ndr -ndr eco_spaced -net [$net getName]
   }
   set unrouted 0
   foreach net [$block getNets] {
