@@ -449,6 +449,65 @@ foreach inst [changed_cells $block $old_cells] {
     }
   }
 }
+# LANE INPUT PINS
+# A lane's view carries no slew limit on its input pins, and its arcs are
+# characterized with a sharp edge there, so a slow edge at a lane pin costs
+# the lane's own paths unseen. The fourth ECO of the spine build left 638
+# lane input pins over 150 ps at SS on extracted wires, up to 1.35 ns, all
+# at the far end of long nets along the lane row (a 263 um key broadcast net
+# behind a BUFx6f read 909 ps at lane 7's pin), and flat timing read -70.4 ps
+# inside lane 7 behind one of them while sign-off's check at the pin passed.
+# Each net that gives a lane input pin more than ECO_LANE_PIN_SLEW ps (150 by
+# default) at either corner has its wire split at ECO_LANE_PIN_WIRE um (100
+# by default) by repair_design, with every other net held, before the
+# second slew pass.
+set lane_pin_slew [expr {[info exists ::env(ECO_LANE_PIN_SLEW)] ? $::env(ECO_LANE_PIN_SLEW) : 150}]
+set lane_pin_wire [expr {[info exists ::env(ECO_LANE_PIN_WIRE)] ? $::env(ECO_LANE_PIN_WIRE) : 100}]
+proc slow_lane_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == ime_lane" *] -filter "direction == input"] {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {$rise ne "" && max($rise, $fall) > $limit} {
+      lappend pins [list $pin [expr {max($rise, $fall)}]]
+    }
+  }
+  return $pins
+}
+set lane_nets {}
+set worst_lane_pin 0
+foreach entry [slow_lane_pins $lane_pin_slew] {
+  lassign $entry pin slew
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+    dict set lane_nets [$net getName] $net
+  }
+  set worst_lane_pin [expr {max($worst_lane_pin, $slew)}]
+}
+utl::info FLW 964 [format "%d nets give a lane input pin more than %s ps (worst %.1f ps); their wires are split at %s um." \
+  [dict size $lane_nets] $lane_pin_slew $worst_lane_pin $lane_pin_wire]
+if {[dict size $lane_nets] > 0} {
+  set held_for_lanes {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $lane_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_for_lanes $net
+    }
+  }
+  repair_design -max_wire_length $lane_pin_wire -verbose
+  foreach net $held_for_lanes {
+    $net setDoNotTouch 0
+  }
+  foreach inst [changed_cells $block $old_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set repaired_nets [$net getName] 1
+      }
+    }
+  }
+}
+
 set held_for_slew {}
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] && ![dict exists $repaired_nets [$net getName]]} {
@@ -517,7 +576,6 @@ foreach pin_name [over_slew_pins] {
 # where the view's check at the pin read -17.1 ps. A buffer of less than x6
 # that drives a lane input pin at more than ECO_LANE_PIN_SLEW ps (150 by
 # default) takes x6 too.
-set lane_pin_slew [expr {[info exists ::env(ECO_LANE_PIN_SLEW)] ? $::env(ECO_LANE_PIN_SLEW) : 150}]
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == ime_lane" *] -filter "direction == input"] {
   set slew [get_property $pin slew_max_rise]
   set fall [get_property $pin slew_max_fall]
