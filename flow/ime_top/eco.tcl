@@ -121,27 +121,35 @@ if {$step eq "route_attempt"} {
   if {[dict size $clearance] == 0} {
     utl::error FLW 963 "ECO route: the clock_spine rule widens no layer."
   }
-  if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
-    create_ndr -name eco_spaced -width [join [lmap name [dict keys $clearance] { list $name *1 }]] \
+  # The rule is a new one (eco_clear): nets that earlier passes drew under
+  # eco_spaced keep that rule and its values, since a wider spacing on it
+  # made the router read 782 M6 spacing violations on their wires as they
+  # stood.
+  if {[$block findNonDefaultRule eco_clear] eq "NULL"} {
+    create_ndr -name eco_clear -width [join [lmap name [dict keys $clearance] { list $name *1 }]] \
       -spacing [join [lmap name [dict keys $clearance] { list $name *2 }]]
   }
-  set rule [$block findNonDefaultRule eco_spaced]
+  set rule [$block findNonDefaultRule eco_clear]
   dict for {name spacing} $clearance {
     [$rule getLayerRule [$tech findLayer $name]] setSpacing $spacing
     utl::info FLW 961 "ECO-routed nets keep [expr {$spacing / double([$block getDbUnitsPerMicron])}] um from other wires on $name."
   }
-  # A database from an earlier pass may hold the wider rule that nets named
-  # in ECO_STRIP_NETS once took; those nets now take the common one.
+  proc takes_clearance {net} {
+    set ndr [$net getNonDefaultRule]
+    return [expr {$ndr eq "NULL" || [$ndr getName] in {eco_spaced eco_spaced_wide}}]
+  }
   foreach net $listed_nets {
-    assign_ndr -ndr eco_spaced -net [$net getName]
+    if {[takes_clearance $net]} {
+      assign_ndr -ndr eco_clear -net [$net getName]
+    }
   }
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
-      if {[$net getNonDefaultRule] eq "NULL"} {
-        assign_ndr -ndr eco_spaced -net [$net getName]
+      if {[takes_clearance $net]} {
+        assign_ndr -ndr eco_clear -net [$net getName]
       }
     }
   }
