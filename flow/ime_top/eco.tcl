@@ -134,27 +134,67 @@ if {$step eq "route_attempt"} {
     [$rule getLayerRule [$tech findLayer $name]] setSpacing $spacing
     utl::info FLW 961 "ECO-routed nets keep [expr {$spacing / double([$block getDbUnitsPerMicron])}] um from other wires on $name."
   }
-  proc takes_clearance {net} {
-    set ndr [$net getNonDefaultRule]
-    return [expr {$ndr eq "NULL" || [$ndr getName] in {eco_spaced eco_spaced_wide}}]
-  }
-  foreach net $listed_nets {
-    if {[takes_clearance $net]} {
-      assign_ndr -ndr eco_clear -net [$net getName]
-    }
-  }
-  set unrouted 0
+  set unrouted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-      if {[takes_clearance $net]} {
-        assign_ndr -ndr eco_clear -net [$net getName]
+      lappend unrouted $net
+    }
+  }
+  utl::info FLW 943 "Attempt strips $destroyed listed nets; [llength $unrouted] signal nets are without wires and routed again."
+  read_guides $results/5_2_route_eco.guide
+  # The rule goes only to the nets to be drawn whose guides on a spine layer
+  # come within ECO_CLEAR_MARGIN um (2 by default) of the spine's own guides
+  # on that layer: given to all of them on the fifth pass (527 of its 1,257
+  # nets had guides on M6 or M7), the router read 11,397 violations at 40%
+  # of its first iteration, after 25 minutes. Far from the spine a net needs
+  # no spacing beyond the layer's own.
+  set margin [expr {int([expr {[info exists ::env(ECO_CLEAR_MARGIN)] ? $::env(ECO_CLEAR_MARGIN) : 2}] * [$block getDbUnitsPerMicron])}]
+  set spine_boxes {}
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr ne "NULL" && [$ndr getName] eq "clock_spine"} {
+      foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {[dict exists $clearance $layer]} {
+          set box [$guide getBox]
+          dict lappend spine_boxes $layer [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
       }
     }
   }
-  utl::info FLW 943 "Attempt strips $destroyed listed nets; $unrouted signal nets are without wires and routed again."
-  read_guides $results/5_2_route_eco.guide
+  if {[dict size $spine_boxes] == 0} {
+    utl::error FLW 965 "ECO route: no guide of the spine on [dict keys $clearance]."
+  }
+  proc near_spine {net spine_boxes} {
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {![dict exists $spine_boxes $layer]} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach spine [dict get $spine_boxes $layer] {
+        lassign $spine x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  set cleared 0
+  foreach net [lsort -unique [concat $unrouted $listed_nets]] {
+    set ndr [$net getNonDefaultRule]
+    if {($ndr eq "NULL" || [$ndr getName] in {eco_spaced eco_spaced_wide eco_clear}) && [near_spine $net $spine_boxes]} {
+      assign_ndr -ndr eco_clear -net [$net getName]
+      incr cleared
+    } elseif {$ndr ne "NULL" && [$ndr getName] in {eco_spaced eco_spaced_wide eco_clear}} {
+      # An earlier pass's rule on a net now drawn away from the spine.
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 966 "$cleared of the nets to be drawn come near the spine and take the clearance rule."
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   utl::teeStringBegin
