@@ -1289,6 +1289,18 @@ for the clk_core insertion and the static IR drop, their shares add.
      - LVT
      - LVT
      -
+   * - edge at a lane input pin
+     - views characterized with a sharp edge, no limit in the view
+     - at most 150 ps at SS on extracted wires
+     - set by the top
+
+The lane's timing views carry no slew limit on its input pins and are
+characterized with a sharp edge there, so a slow edge at a lane pin costs
+the lane's own first cells delay that the top's timing against the view
+does not see; only flat timing across the hierarchy reads it. The top
+therefore holds every lane input pin's edge to 150 ps at SS on extracted
+wires: the routed ECO stage splits the wire of each net over that at
+100 um, and a buffer of less than x6 that drives such a pin takes x6.
 
 The rx figures are measured from the top's ports. The receive port buffers use
 one cell for the clock and the data, so they add their delay to the rx_clk

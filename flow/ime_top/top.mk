@@ -113,6 +113,26 @@ top-eco-vt:
 		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco_vt.tcl > $(TOP_WORK)/eco_vt.log 2>&1
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ROUTED WIRE ECO
+# Nets drawn again on the routed database (5_2_route.odb) by a committed
+# edit list (ECO_WIRE_EDITS, see eco_wire.tcl and scripts/eco_wire.py), for
+# a last violation that the router reports clean; then fill and the route
+# stage's outputs, for top-final. The routing before it is kept as
+# 5_2_route_pre_wire.odb.
+ECO_WIRE_EDITS ?=
+top-eco-wire:
+	test -n "$(ECO_WIRE_EDITS)" && test -f $(ECO_WIRE_EDITS)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_wire.odb
+	RESULTS_DIR=$(TOP_RESULTS) ECO_WIRE_STEP=dump \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco_wire.tcl > $(TOP_WORK)/eco_wire_dump.log 2>&1
+	$(PYTHON) scripts/eco_wire.py --def $(TOP_RESULTS)/5_2_route_wire_source.def --edits $(ECO_WIRE_EDITS) \
+		--out $(TOP_RESULTS)/5_2_route_wire.def --nets $(TOP_RESULTS)/5_2_route_wire_nets.txt
+	RESULTS_DIR=$(TOP_RESULTS) ECO_WIRE_STEP=apply ECO_WIRE_DEF=$(TOP_RESULTS)/5_2_route_wire.def \
+		ECO_WIRE_NETS=$(TOP_RESULTS)/5_2_route_wire_nets.txt \
+		$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/ime_top/eco_wire.tcl > $(TOP_WORK)/eco_wire_apply.log 2>&1
+	grep "FLW-0972" $(TOP_WORK)/eco_wire_apply.log
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
+
 # Fill and the route stage's outputs, after a route step of top-eco run on
 # its own (ECO_STEP=route).
 top-fill:

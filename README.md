@@ -150,6 +150,7 @@ Verilog, Python 3 with pytest, and rumur for the protocol models.
 | `make top-floorplan top-place top-check top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views`; `top-check` holds the top's floorplan (keep-out on every layer, macro orientation, pin sides, channels, port buffers, routing layers) and runs in `make signoff`, not in CI, because a top floorplan needs the top's synthesis and the lane's views |
 | `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route; it reads the lane's spread from `make measure-lane CORNER=slow` |
 | `make top-eco-vt` | a threshold-only ECO on the routed top for the last setup misses (no cell moves, no wire changes), then fill; it stops on any change other than a threshold swap |
+| `make top-eco-wire ECO_WIRE_EDITS=FILE` | nets drawn again on the routed top by a committed edit list (under `flow/ime_top/eco_wire/`), for a last violation that the router reports clean; each statement to be removed must be in the routing, so a list made for one database cannot change another; then fill |
 | `make top-fill` | fill and the route stage's outputs after a route step of `top-eco` run on its own |
 | `make top-tap-report` | each tap's arrival at its lane pin and its slew at SS, TT and FF on the final database |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts; fails when any fails |
