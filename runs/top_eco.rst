@@ -284,3 +284,96 @@ clock_spine_7 and key_load_hash[33] at (746.868, 95.744) um, the same place
 as after the third ECO although the net was drawn again at three times the
 spacing on M6 and M7; the detailed router reports the routing clean. Its
 cause was not found, and it is the one item of ``signoff/pending``.
+
+Cause of the spacing violation beside the spine
+===============================================
+
+Read on the fourth pass's routing (the routing check's ``nets.def`` and
+the flow's ``6_final.def``) and by the router's own check on small boxes
+(``drt::check_drc``):
+
+- The spine's M6 wire there is 96 nm wide (the clock_spine rule: three
+  times the minimum width) on y = 95.824 um, so its lower edge is at
+  95.776 um. key_load_hash[33] ran on M6 track y = 95.376 um and jogged up
+  through two M5 via pairs to track 95.696 um between x = 746.412 and
+  747.324 um, a 32 nm wire whose upper edge is at 95.712 um: 64 nm from the
+  spine. The M6 spacing table asks 72 nm beside a wire wider than 33 nm.
+- The router's check, run on the flow's database and on sign-off's copy of
+  it, reports no violation there, and none either with the spine rule's M6
+  spacing raised to 72 nm. The jog sits exactly three minimum spacings
+  (96 nm, the net's own rule then) from the edge of a 32 nm wire on the
+  spine's centre line, and the second pass's 28 violations lay at two
+  spacings: the router, on a database whose spine is already routed, reads
+  the spine's wires at the default width. In the flow's full route the
+  spine is drawn in the same session under its rule, and sign-off found no
+  such violation there.
+
+Spine clearance in the ECO route (build ime_top_c16, stopped)
+=============================================================
+
+The route step was changed (b69ecd3) to give the nets that it draws, on
+the spine's layers, the spacing that clears the true wire when measured
+from a default-width one: half the spine's width plus the table's spacing
+for that width, less half the default width, rounded up to the minimum
+spacing's multiple, 128 nm on M6 and M7. A route-only pass on the fourth
+pass's routing, stripping key_load_hash[33] alone, set that spacing on the
+existing eco_spaced rule; the router then read 937 violations (782 M6
+spacing) on the wires that earlier passes had drawn under that rule, and
+its first attempt stopped after 41 min on DRT-1231 at a scan enable pin
+beside the nets that it had ripped up. The run was stopped and the work
+folder removed. The clearance went on a new rule, eco_clear (17621b6).
+
+Fifth ECO (build ime_top_c17, route stopped)
+============================================
+
+Flat timing of the fourth pass read -70.4 ps inside lane 7 behind the key
+broadcast. A probe on its routing and SPEF (SS) found 1,479 lane input
+pins over 60 ps, 942 over 100 ps and 638 over 150 ps, up to 1,350.5 ps at
+u_lane4/scan_in[1]; a 263 um key broadcast net behind a BUFx6f gave lane
+7's key_load_cipher[18] 909.2 ps. The lane's views carry no slew limit on
+their input pins, and their arcs are characterized with a sharp edge there
+(see the specification's `Shared limits`), so neither the flow's repair nor
+sign-off sees these edges.
+
+The func round (7b5302e) now splits, before the second slew pass, the
+wires of every net that gives a lane input pin more than 150 ps at either
+corner (ECO_LANE_PIN_SLEW) at 100 um (ECO_LANE_PIN_WIRE), with every other
+net held. Run on the fourth pass's routing (``ECO_MODES=func
+ECO_TAP_BALANCE=0``, key_load_hash[33] named in ``ECO_STRIP_NETS``):
+
+- 605 nets over the limit (worst 1,350.5 ps); repair_design split 568 of
+  them with 670 buffers. Setup repair found 4 endpoints (2 buffers, 16
+  cells resized, 12 of them threshold swaps) and hold repair none. 672
+  cells added, 1,257 nets to route again.
+- With the clearance rule on all 1,258 nets to be drawn, the route read
+  11,397 violations at 40% of its first iteration after 25 min and was
+  stopped. With the rule only on the 96 nets whose guides on M6 or M7 come
+  within 2 um of the spine's guides (89bb5b0), it went from 15,049
+  violations after the first iteration to 890, 581, 146, 105, 76 and 75,
+  and held at 40 (mostly M6 spacing and shorts) through the stubborn-tile
+  iterations. It was stopped after about two hours to free memory for the
+  sign-off run below. Its router report was not written, so the 40 were
+  not classified; the clearance rule on nets in the crowded M6 beside the
+  spine is the likely cause and was not shown.
+
+This pass has no routed database. Its round's database is kept in its work
+folder for a later route.
+
+Wire ECO on the fourth pass (build ime_top_c18)
+===============================================
+
+``make top-eco-wire`` (5708ec5) draws named nets again from a committed
+edit list on the routed database, before fill. scripts/eco_wire.py applies
+the list to the nets' routing as written to DEF and refuses any statement
+to be removed that the routing does not hold, so that a list made for one
+database cannot change another (seen failing on a changed coordinate and
+on an unknown net). The list ``flow/ime_top/eco_wire/ime_top_c15.txt``
+removes key_load_hash[33]'s jog (three wires, four vias) and runs it
+straight on its own track, y = 95.376 um, which no other M6 shape holds
+between those points. The stage's steps were run one by one on a copy of
+the fourth pass's folder, and ``make top-eco-wire`` run on a second copy
+gave the same edited DEF and a byte-identical ``5_route.odb``. The
+router's check on a 21 x 21 um box around the edit found only the five
+M3 markers at the box's edge that it finds on the fourth pass's database.
+Cells, nets, rows and the die are unchanged; 63,345 nets routed before and
+after.
