@@ -238,11 +238,11 @@ the routed tree, with every port budget referred to the register that the
 constraints choose there.
 
 The current views were built with ``make handoff
-LANE_WORK=build/flow/ime_lane TOP_WORK=build/flow/ime_top_c15
-HANDOFF_DIR=build/handoff_c15 NUM_CORES=2`` on commit dac7a72 (about 9
-minutes). The top is the routed top after the fourth pass of the routed ECO
-stage (*Top, routed ECO stage on the spine build*); the lane is the
-signed-off lane of the closure rebuild. In that run the fast view's
+LANE_WORK=build/flow/ime_lane TOP_WORK=build/flow/ime_top_c18
+HANDOFF_DIR=build/handoff_c18 NUM_CORES=2`` on commit af6926e (about 9
+minutes). The top is the signed-off routed top: the fourth pass of the
+routed ECO stage and the wire ECO on its routing (*Top, routed ECO stage on
+the spine build*); the lane is the signed-off lane of the closure rebuild. In that run the fast view's
 clock-to-output was below the slow view's on every arc that was read:
 
 .. list-table::

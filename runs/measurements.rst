@@ -674,3 +674,43 @@ pins, where flat timing follows the top's scan_clk tree and spine into each
 lane. This has not been reconciled. The flat cfg_clk setup (-29.8 ps at
 reg_rdata) and the reset-bound figure have no counterpart in sign-off's
 report either and have not been traced.
+
+Wire ECO build (ime_top_c18)
+============================
+
+The top after the fourth routed ECO pass and the wire ECO (top_eco record,
+build ``ime_top_c18``, 5708ec5 flow), with the closure lane; make
+measure-lane, measure-top, top-timing, flat-timing and scan-top run on the
+final databases with the flow's SPEF of both levels:
+
+- make measure-top passes at both corners: clk_core insertion 590.1 ps at
+  SS and 405.5 ps at FF, skew 89.6 and 74.0 ps without derate (derated
+  spread 161.5 and 120.5 ps); rx_clk insertion from the ports 191.8 to
+  192.1 ps at SS and 115.8 to 115.9 ps at FF, capture spread 3.8 and 3.4 ps,
+  pin-to-D spread 21.0 to 22.1 ps at SS and 10.6 to 11.2 ps at FF on every
+  lane; SLVT 2.1% of cells (1,314 of 61,812).
+- make scan-top: 112 of 112 checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - func SS
+     - clk_core -70.4 ps (TNS -6,523.9 ps), inside lane 7 behind the key
+       broadcast; cfg_clk +40.7 ps
+     - clk_core +33.1 ps
+   * - func FF
+     - clk_core +185.4 ps, cfg_clk +301.0 ps
+     - clk_core +6.3 ps, cfg_clk +27.3 ps
+   * - shift SS
+     - met
+     - -275.0 ps (TNS -24,105.1 ps; 152 misses at lane D pins, 16 at lane
+       RESETN pins)
+   * - shift FF
+     - met
+     - -153.3 ps (TNS -12,137.5 ps; 155 at lane D pins, 16 at RESETN pins)
+
+These match the fourth pass's figures, each TNS within 7 ps: the wire ECO moved
+one net's wire and no cell.

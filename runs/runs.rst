@@ -226,6 +226,36 @@ global router's overflow for later ones.
      - 0 (detailed route)
      - 180,580 um² die
 
+   * - `top_eco`_ (fourth ECO pass, ime_top_c15)
+     - abdde22 RTL, dac7a72 flow
+     - GDS
+     - +11.7 (flow, extracted)
+     - 0
+     - +6.8 (func, FF)
+     - 0
+     - 0 (detailed route); 1 M6 spacing by sign-off
+     - 180,580 um² die
+
+   * - `top_eco`_ (fifth ECO pass, ime_top_c17)
+     - abdde22 RTL, 89bb5b0 flow
+     - round placed, route stopped
+     - not timed after the round
+     - not timed
+     - not timed
+     - 0
+     - 40 in the stopped route
+     - 180,580 um² die
+
+   * - `top_eco`_ (wire ECO on the fourth pass, ime_top_c18)
+     - abdde22 RTL, 5708ec5 flow
+     - GDS
+     - +11.7 (flow, extracted)
+     - 0
+     - +6.8 (func, FF)
+     - 0
+     - 0 by sign-off's routing check
+     - 180,580 um² die
+
 .. _lane_placement: lane_placement.rst
 .. _top_placement: top_placement.rst
 .. _lane_route: lane_route.rst

@@ -28,7 +28,7 @@ ime_top,line_cycles_scaled_to_16_sboxes,50
 ime_top,max_delays_ns,0.8
 ime_top,period_ns,1
 ime_top,power_mw,216.343
-ime_top,setup_slack_ns,0.01168
+ime_top,setup_slack_ns,0.011712
 ime_top,synth_cells,51609
 ime_top,timed_endpoints,39609
-ime_top,wire_length_um,1.19376e+06
+ime_top,wire_length_um,1.19375e+06

@@ -377,3 +377,25 @@ router's check on a 21 x 21 um box around the edit found only the five
 M3 markers at the box's edge that it finds on the fourth pass's database.
 Cells, nets, rows and the die are unchanged; 63,345 nets routed before and
 after.
+
+The first sign-off run on this database (``build/signoff/c18_rec``, -j 8,
+about 52 min) passed routing with no violation and failed only because
+its pending row had nothing left under it; the row was removed (af6926e)
+and the recording run made again: ``build/signoff/c18_rec2``, -j 12, about
+35 min (runs/signoff/ime_top_run.txt): **SIGNOFF PASS**, 29 checks, with
+``signoff/pending`` empty. Its drc check ran the deck on 364 of the die's
+1,820 windows (the tool's sample) and judged no marker; its routing check
+held nets with a non-default rule to the LEF's spacing. Its figures: setup
++11.7 ps, hold +10.1 ps, 1,193,750 um of wire, 216.3 mW, 39,609 timed
+endpoints.
+
+On the final database (make measure-top, top-timing, flat-timing,
+scan-top; figures in the measurements record): insertion 590.1 / 405.5 ps
+and skew 89.6 / 74.0 ps at SS / FF, the rx figures on every lane, SLVT 2.1%
+and 112 of 112 scan checks pass; flow timing setup +11.7 ps at SS and hold
++6.8 ps at FF. Flat timing is as on the fourth pass: functional setup at SS
+-70.4 ps inside lane 7, shift hold -275.0 / -153.3 ps inside the lanes.
+make handoff built every view from this database (``build/handoff_c18``,
+about 9 min, af6926e); the top's output arcs read as on the fourth pass
+(reg_rdata[0] 1,396.9 / 787.8 ps, axi_rdata[0] 647.5 / 406.9 ps at
+2.88 fF).

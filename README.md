@@ -15,27 +15,32 @@ notes for the chip team are there too.
 
 ## Status
 
-The lane is signed off: its recording sign-off run on the closure build
-ends in SIGNOFF PASS (27 checks). The top is not signed off. The closure RTL
-(8 S-boxes, reset relay tree, result relays, scan_out gates) is frozen at
-abdde22 and passes the bench, the unit benches, coverage and mutants. The
-top was built on that RTL with the clock spine on M6 and M7 (run record
-top_spine), and its routed database was taken through the routed ECO stage
-four times (run record top_eco, work folder `build/flow/ime_top_c15`). On
-that database the clk_core insertion and skew targets are met at both
-corners, and its recording sign-off run passes 28 checks, slack, clocks,
-electrical and drc among them, and ends in SIGNOFF FAIL on one check:
-routing, with one M6 spacing violation between the spine and a net that an
-ECO route drew beside it. That item is the one row of `signoff/pending`.
-Release 1.0 has not been made.
+Both levels are signed off at the specified targets by the `signoff`
+command: the lane's recording sign-off run on the closure build ends in
+SIGNOFF PASS (27 checks), and the top's recording run on build
+`ime_top_c18` ends in SIGNOFF PASS (29 checks, `runs/signoff/ime_top_run.txt`),
+with `signoff/pending` empty. The closure RTL (8 S-boxes, reset relay tree,
+result relays, scan_out gates) is frozen at abdde22 and passes the bench, the
+unit benches, coverage and mutants. The top was built on that RTL with the
+clock spine on M6 and M7 (run record top_spine), its routed database was
+taken through the routed ECO stage four times, and the last violation, one
+M6 spacing violation beside the spine, was removed by a wire ECO on that
+routing (run record top_eco, commit 5708ec5 of the flow).
 
-![The routed top](runs/ime_top_routed.png)
+Not closed: flat timing across the hierarchy at SS in functional mode
+(-70.4 ps inside lane 7 behind slow edges at the lane pins) and in shift
+mode (hold inside the lanes), and `make signoff` has not been run end to
+end from a clean checkout, so release 1.0 has not been made (see "Closed
+and open").
 
-The routed top of the spine build (run top_spine, abdde22 RTL, 921aef6 flow),
-drawn by `make top-picture` before the ECO stage: the eight lanes (blue) along the south edge with
-the keep-out (hatched) between lanes 3 and 4, each lane's bank pair (orange)
-above it, and the clk_core spine (red) from the root at the north centre to
-one tap above each lane's clock pin. Straps and signal wiring are left out.
+![The routed top](runs/ime_top_eco_routed.png)
+
+The routed top after the routed ECO stage and the wire ECO (build
+ime_top_c18, abdde22 RTL, 5708ec5 flow), drawn by `make top-picture`: the
+eight lanes (blue) along the south edge with the keep-out (hatched) between
+lanes 3 and 4, each lane's bank pair (orange) above it, and the clk_core
+spine (red) from the root at the north centre to one tap above each lane's
+clock pin. Straps and signal wiring are left out.
 
 ## Targets and measured results
 
@@ -57,17 +62,19 @@ measured" means no run has produced the figure yet.
 | lane utilization | 52% | 47.0% routed (cells over core, taps and fill left out) | lane closure record |
 | release latency (bench) | 20 cycles | 19 cycles, worst over the rx phase sweep on every lane | bench latency run, abdde22 |
 | line cycles (bench) | 110 cycles with 8 S-boxes (55 scaled to 16) | 100 cycles | bench workload run, abdde22 |
-| static IR drop | 3% per rail | top 0.76% (5.3 mV, SRAMs at 2 mW each), lane 0.18% (1.2 mV), 0.94% together | top sign-off of the closure build, runs/signoff/ime_top_run.txt; lane sign-off |
+| static IR drop | 3% per rail | top 0.76% (5.3 mV, SRAMs at 2 mW each), lane 0.18% (1.2 mV), 0.94% together | top sign-off of ime_top_c18 (build/signoff/c18_rec), 5708ec5; lane sign-off |
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
 | clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
-| clk_core setup at SS, top, routed | 1.0 GHz | met by sign-off at every corner in both modes after four ECO passes (+11.7 ps at SS by the flow's timing); -229.7 ps (147 endpoints) on the spine build before them | top_eco (build ime_top_c15), dac7a72 |
-| hold, top, routed | 0 ps | every hold check passes by sign-off in both modes at SS, TT and FF, the reg_rdata outputs included | top_eco (ime_top_c15), dac7a72 |
-| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage) | top_eco (ime_top_c15), dac7a72 |
-| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c15), dac7a72 |
-| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c15), dac7a72 |
-| SLVT share, top | 32% | 2.1% (1,314 of 61,812 cells) | top_eco (ime_top_c15), dac7a72 |
-| sign-off, top | SIGNOFF PASS | not signed off: SIGNOFF FAIL on ime_top_c15 with 28 checks passing (slack, clocks, electrical, drc, levels among them); routing fails on one M6 spacing violation beside the spine (the row of `signoff/pending`) | top_eco, runs/signoff/ime_top_run.txt, dac7a72 |
+| clk_core setup at SS, top, routed | 1.0 GHz | met by sign-off at every corner in both modes after four ECO passes and the wire ECO (+11.7 ps at SS by the flow's timing); -229.7 ps (147 endpoints) on the spine build before them | top_eco (build ime_top_c18), 5708ec5 |
+| hold, top, routed | 0 ps | every hold check passes by sign-off in both modes at SS, TT and FF, the reg_rdata outputs included (+6.8 ps at FF by the flow's timing) | top_eco (ime_top_c18), 5708ec5 |
+| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage) | top_eco (ime_top_c18), 5708ec5 |
+| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c18), 5708ec5 |
+| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c18), 5708ec5 |
+| SLVT share, top | 32% | 2.1% (1,314 of 61,812 cells) | top_eco (ime_top_c18), 5708ec5 |
+| flat timing across the hierarchy | no violation in either mode at SS and FF | not met: functional setup at SS -70.4 ps (TNS -6.5 ns) inside lane 7 behind slow edges at its key pins; functional at FF passes (setup +185.4 ps, hold +6.3 ps); shift mode fails hold at both corners (-275.0 ps SS, -153.3 ps FF, inside the lanes) | top_eco (ime_top_c18), 5708ec5 |
+| scan shift, every chain | all chains | 112 of 112 checks pass on the final netlists | top_eco (ime_top_c18), 5708ec5 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on ime_top_c18, with `signoff/pending` empty | top_eco, runs/signoff/ime_top_run.txt, af6926e |
 
 The routed lane of an earlier build (run lane_route) is drawn in
 `runs/ime_lane_routed.png`.
@@ -92,28 +99,42 @@ top and lanes at both corners, by the spine's buffers in their SLVT flavour
 and a buffer after each early branch; setup and hold by sign-off in both
 modes at every corner, the reg_rdata outputs included; slew at every pin
 and corner (666 pins over before), the long clock roots included; port
-skew and clock-pin slew. `make handoff` has been run on this database.
+skew and clock-pin slew.
 
-Open, on ime_top_c15 (top_eco record) unless said otherwise:
+Closed by the wire ECO on that routing (top_eco record, ime_top_c18): the
+last routing violation, where key_load_hash[33] ran 64 nm from the spine's
+96 nm M6 wire (the layer's table asks 72 nm). The detailed router reads an
+already routed spine at the default width, so it had reported that place
+clean through three routes; `make top-eco-wire` ran the net straight on its
+own track. The top's sign-off then passes every check. `make handoff` has
+been run on this database.
 
-- Routing: one M6 spacing violation between the spine (clock_spine_7) and
-  key_load_hash[33] at (746.868, 95.744) um, which the detailed router
-  reports clean. After the second ECO pass there were 28 such violations;
-  each net that an ECO route draws now gets twice the spacing on M6 and M7,
-  which left this one, and drawing the net again at three times the
-  spacing left it at the same place. Its cause was not found.
+Open, on ime_top_c18 (top_eco record) unless said otherwise:
+
 - Flat timing at SS in functional mode: -70.4 ps (TNS -6.5 ns) inside lane
-  7 behind the key broadcast, whose long wires reach the lane pins with slow
-  edges; a lane's input pins carry no slew limit in its view, and
-  sign-off's check at the pin passes. The lanes' views were characterized
-  with a sharp edge there. In shift mode flat timing also shows hold misses
-  inside the lanes (deselected D pins, and removal at the rx reset
-  synchronizers, which the lanes' views carry no arc for). Flat functional
+  7 behind the key broadcast. A probe on the routing found 638 lane input
+  pins over 150 ps at SS, up to 1.35 ns, at the far ends of long nets along
+  the lane row. The lanes' views carry no slew limit on their input pins
+  and are characterized with a sharp edge there, so neither the flow's
+  repair nor sign-off sees these edges; sign-off's check at the pin passes.
+  The routed ECO stage's func round now splits those nets' wires (the
+  specification holds each lane pin's edge to 150 ps at SS): on a fifth
+  pass it split 568 nets with 670 buffers, but its route held at 40
+  violations after about two hours and was stopped, so no routed database
+  shows the effect yet. Adding the pins' limit to the lanes' views, so that
+  repair and sign-off see it, was not done.
+- Flat timing in shift mode: hold misses inside the lanes (deselected D
+  pins, and removal at the rx reset synchronizers, which the lanes' views
+  carry no arc for), -275.0 ps at SS and -153.3 ps at FF. Flat functional
   timing at FF passes. Scan shift passes through every chain (112 of 112).
-- The ECO stage ran four times on this build, with the flow changed between
-  passes (5818179, 87fd46d, 427fc39 with b8f420c, dac7a72), and the fourth
-  pass took a net list from a sign-off run; `make signoff` runs the stage
-  twice with the last flow, which has not been tried from a clean checkout.
+- The route step's spine clearance rule (nets drawn by an ECO route near
+  the spine keep 128 nm on M6 and M7) is committed but no route with it has
+  converged: the fifth pass's route was the only one, and its 40 remaining
+  violations were not classified.
+- `make signoff` has not been run end to end from a clean checkout. The
+  signed-off top took four ECO passes with the flow changed between them
+  and a wire ECO whose edit list names this routing; a rebuild would route
+  differently and does not apply that list.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
@@ -125,10 +146,14 @@ Open, on ime_top_c15 (top_eco record) unless said otherwise:
 ## Release 1.0
 
 Release 1.0 has not been made. It needs SIGNOFF PASS at both levels from
-`make signoff` on a clean checkout and `signoff run ... --release` at each
-level, and the top is still open on the items above. `make signoff` has been
-run in parts on this machine, not end to end. When it is made, this section
-will name the release commit and its run record under `runs/`.
+`make signoff` on a clean checkout, the project's scripts passing, and
+`signoff run ... --release` at each level. Both levels are signed off on
+their current databases, but flat timing is open and `make signoff` has not
+been run end to end: at about two hours for the lane, four for the top's
+flow, one to two for each of its two ECO passes and one for the sign-off
+runs, it does not fit in one session on this machine as it stands. When it
+is made, this section will name the release commit and its run record under
+`runs/`.
 
 ## Tools
 
