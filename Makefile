@@ -42,75 +42,41 @@ include tests/scan/scan.mk
 include flow/handoff.mk
 include scripts/picture.mk
 
-.PHONY: ci model unit signoff
+.PHONY: ci model unit signoff signoff-clean
 
 # SIGN-OFF BUILD
 # Every level from a clean checkout to GDS, the sign-off runs and the
-# project's own checks, on one pinned thread count. The stages run in order
-# and stop at the first failure. The sign-off runs and the checks after them
-# all run, and the target fails at the end if any of them failed.
+# project's own checks, on one pinned thread count (scripts/signoff_build.sh,
+# which lists the stages). The stages run in order and stop at the first
+# failure. The sign-off runs and the checks after them all run, and the
+# target fails at the end if any of them failed. Started again on the same
+# inputs, it resumes at the first stage that has not ended well (the stamps
+# under build/signoff_stamps); signoff-clean removes the stamps.
 #
 # The floorplan checks of both levels run here, after placement. CI checks
 # the lane's only, since a top floorplan needs the top's synthesis and the
 # lane's views, which would take CI well past 20 minutes.
 #
 # The top's routed ECO stage (tap balance, then a shift and a func repair
-# round, then one detailed route) reads parasitics extracted from the
-# routing before it, so top-final runs before it and again after it. It runs
-# twice: the second pass sees the first one's routed wires, which moved
-# setup, shift hold and slew on the spine build (runs/top_eco.rst). That
-# build took four passes while the stage itself was being changed, and this
-# sequence has not been run from a clean checkout. The tap balance
-# reads the lane's spread at the slow corner from make measure-lane, and
-# goes before the hold rounds, which would otherwise repair against a clock
-# that the balance then moves.
+# round, then one detailed route and its spine clearance rounds) reads
+# parasitics extracted from the routing before it, so top-final runs before
+# it and again after it. It runs twice: the second pass sees the first one's
+# routed wires, which moved setup, shift hold and slew on the spine build
+# (runs/top_eco.rst). The tap balance reads the lane's spread at the slow
+# corner from make measure-lane, and goes before the hold rounds, which
+# would otherwise repair against a clock that the balance then moves.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT      = $(PROJECT_ROOT)/build/signoff
-SIGNOFF_FAILED   = $(PROJECT_ROOT)/build/signoff_failed.txt
 SIGNOFF_MAKE     = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_THREADS) MEASURE_THREADS=$(SIGNOFF_THREADS) \
 	SCAN_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_MEASURE  = STAGE=6_final MEASURE_LANE_SPEF=$(LANE_RESULTS)/6_final.spef MEASURE_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
 signoff:
-	$(SIGNOFF_MAKE) lane-synth lane-floorplan
-	$(SIGNOFF_MAKE) lane-place
-	$(SIGNOFF_MAKE) lane-check
-	$(SIGNOFF_MAKE) lane-cts
-	$(SIGNOFF_MAKE) lane-grt
-	$(SIGNOFF_MAKE) lane-route
-	$(SIGNOFF_MAKE) lane-final
-	$(SIGNOFF_MAKE) lane-eco ECO_MODE=shift
-	$(SIGNOFF_MAKE) lane-final
-	$(SIGNOFF_MAKE) lane-abstract LANE_VIEW_SOURCE=6_final
-	$(SIGNOFF_MAKE) top-synth top-floorplan
-	$(SIGNOFF_MAKE) top-place
-	$(SIGNOFF_MAKE) top-check
-	$(SIGNOFF_MAKE) top-cts
-	$(SIGNOFF_MAKE) top-grt
-	$(SIGNOFF_MAKE) top-route
-	$(SIGNOFF_MAKE) top-final
-	$(SIGNOFF_MAKE) measure-lane CORNER=slow $(SIGNOFF_MEASURE)
-	$(SIGNOFF_MAKE) top-eco
-	$(SIGNOFF_MAKE) top-final
-	$(SIGNOFF_MAKE) top-eco
-	$(SIGNOFF_MAKE) top-final
-	$(SIGNOFF_MAKE) top-tap-report
-	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/ime_lane.toml --out $(SIGNOFF_OUT)/ime_lane -j $(SIGNOFF_THREADS) || echo signoff-ime_lane >> $(SIGNOFF_FAILED)
-	signoff run signoff/ime_top.toml --out $(SIGNOFF_OUT)/ime_top -j $(SIGNOFF_THREADS) || echo signoff-ime_top >> $(SIGNOFF_FAILED)
-	for corner in slow fast; do \
-		$(SIGNOFF_MAKE) measure-lane CORNER=$$corner $(SIGNOFF_MEASURE) || echo measure-lane-$$corner >> $(SIGNOFF_FAILED); \
-		$(SIGNOFF_MAKE) measure-top CORNER=$$corner $(SIGNOFF_MEASURE) || echo measure-top-$$corner >> $(SIGNOFF_FAILED); \
-		for mode in func shift; do \
-			$(SIGNOFF_MAKE) flat-timing CORNER=$$corner MODE=$$mode $(SIGNOFF_MEASURE) \
-				|| echo flat-timing-$$mode-$$corner >> $(SIGNOFF_FAILED); \
-		done; \
-	done
-	$(SIGNOFF_MAKE) scan-lane scan-top SCAN_STAGE=6_final || echo scan >> $(SIGNOFF_FAILED)
-	$(SIGNOFF_MAKE) four_state || echo four_state >> $(SIGNOFF_FAILED)
-	$(SIGNOFF_MAKE) check-shift-inputs STAGE=6_final || echo check-shift-inputs >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "signoff: every stage and check passed"
+	SIGNOFF_MAKE="$(SIGNOFF_MAKE)" SIGNOFF_MEASURE="$(SIGNOFF_MEASURE)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+		SIGNOFF_OUT=$(SIGNOFF_OUT) sh scripts/signoff_build.sh
+
+signoff-clean:
+	rm -rf $(PROJECT_ROOT)/build/signoff_stamps
 
 ci:
 	sh scripts/ci.sh

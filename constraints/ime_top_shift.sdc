@@ -15,20 +15,33 @@ source $constraints/ime_top_scan.sdc
 
 # OTHER PORTS
 # Every register runs on scan_clk here, so the data ports are held to the
-# tester's budget on that clock too. The resets pass the synchronizers' scan
-# bypass to every register, so the tester drives them like data.
+# tester's budget on that clock too.
 set shift_inputs [get_ports {rx*_dq[*] rx*_sb[*] req_valid req_lane[*] req_addr[*] req_id[*] req_slot
-  axi_rready reg_req reg_we reg_addr[*] reg_wdata[*] core_rst_n cfg_rst_n rx*_rst_n}]
+  axi_rready reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$scan_arrival -max 2000 $shift_inputs
 set_input_delay {*}$scan_arrival -min 0 $shift_inputs
+
+# RESETS
+# The tester changes the resets only between shifts, never while one runs:
+# the scan shift simulation shifts with them asserted (entry after a failed
+# line, the integration notes' test-mode entry order) and with them released,
+# and checks in every shift that they do not change. They are held at one
+# value here, released. Either value leaves the chains' paths as they are:
+# the registers on the chains take their reset through D, which scan_en
+# deselects, and the synchronizers' own flops are on no chain, behind the
+# test-mode bypass. Timed as data on scan_clk instead, they read hold and
+# removal misses of up to -275 ps at SS in flat timing, at the lanes'
+# receive reset synchronizers and at D pins behind them, whose shift clock
+# arrives about 370 ps after the mean arrival that the tester's budget is
+# taken from; the lanes' views carry no arc for a reset pin.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n rx*_rst_n}]
 
 # The receive, request and AXI ready inputs reach only D pins of scan flops,
 # here and in the lanes, and scan_en deselects every D pin while the tester
 # shifts. The tester holds them low meanwhile, so their checks against
 # scan_clk leave this mode. The register port's inputs also reach the key
-# shadow, which is not on a chain, and the resets reach the synchronizers'
-# reset pins, so both keep their checks. make check-shift-inputs proves the
-# fan-out on the layout.
+# shadow, which is not on a chain, so they keep their checks. make
+# check-shift-inputs proves the fan-out on the layout.
 set_case_analysis 0 [get_ports {rx*_dq[*] rx*_sb[*] req_valid req_lane[*] req_addr[*] req_id[*] req_slot axi_rready}]
 
 set shift_outputs [get_ports {req_ready[*] axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast

@@ -134,7 +134,10 @@ The test program must enter test mode in this order:
 1. With the functional clocks running, assert core_rst_n, cfg_rst_n and every
    rxN_rst_n, and hold them for at least their minimum lengths.
 2. Raise test_mode while the resets are held.
-3. Shift with scan_en at 1 and scan_clk running.
+3. Shift with scan_en at 1 and scan_clk running. The resets may be
+   asserted or released during a shift but must not change while one runs:
+   change them only between shifts, with scan_clk stopped. The block's
+   shift-mode constraints time no reset path.
 
 To leave test mode, assert the resets, lower test_mode and release the resets
 with the functional clocks running. The first step is what keeps keystream,

@@ -992,6 +992,13 @@ synchronizers pass their input straight through, so the tester controls every
 reset directly, and the regions' and lanes' core resets through the relay
 registers, which are on the top's chains.
 
+The tester changes the resets only between shifts, never while one runs, and
+may shift with them asserted or released: the registers on the chains take
+their reset through D, which scan_en deselects, and the synchronizers' own
+flops are on no chain. The shift-mode constraints therefore hold the resets
+at one value (released), and the scan shift simulation checks in every shift
+that no reset changes.
+
 The DR-8 fix rests on the order of the test program. Nothing in the block
 forces the resets when test_mode rises, so a tester that raises test_mode
 without asserting the resets first can shift out the keystream, hash state
@@ -1290,17 +1297,21 @@ for the clk_core insertion and the static IR drop, their shares add.
      - LVT
      -
    * - edge at a lane input pin
-     - views characterized with a sharp edge, no limit in the view
+     - views characterized with a sharp edge; max_transition 150 ps on every input pin of each corner's view
      - at most 150 ps at SS on extracted wires
-     - set by the top
+     - set by the view
 
-The lane's timing views carry no slew limit on its input pins and are
-characterized with a sharp edge there, so a slow edge at a lane pin costs
-the lane's own first cells delay that the top's timing against the view
-does not see; only flat timing across the hierarchy reads it. The top
-therefore holds every lane input pin's edge to 150 ps at SS on extracted
-wires: the routed ECO stage splits the wire of each net over that at
-100 um, and a buffer of less than x6 that drives such a pin takes x6.
+The lane's timing views are scalar and characterized with a sharp edge at
+each input pin, so a slow edge at a lane pin costs the lane's own first cells
+delay that the top's timing against the view does not see; only flat timing
+across the hierarchy reads it. Each view therefore carries the limit as the
+max_transition of every input pin, so that the top's repair in every stage
+and sign-off's slew check hold the edge to the range in which the view
+stands. Every corner's view carries the same 150 ps: at TT and FF the same
+edge costs the lane's cells less than at SS. Behind this, the routed ECO
+stage still splits at 100 um the wire of each net that gives a lane pin more
+than 150 ps on extracted wires, and a buffer of less than x6 that drives such
+a pin takes x6.
 
 The rx figures are measured from the top's ports. The receive port buffers use
 one cell for the clock and the data, so they add their delay to the rx_clk

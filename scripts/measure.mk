@@ -96,3 +96,18 @@ check-shift-inputs-selftest:
 		fi; \
 		echo "fails as it should on $$level $$ports"; \
 	done
+
+# SPINE CLEARANCE
+# Every wire of the top's routing at its drawn width against the spine's
+# (scripts/spine_clearance.py); the router reads an already routed spine at
+# the default width. The ECO route step runs the same script between its
+# clearance rounds. It fails on any violation and on a database that it
+# cannot read.
+.PHONY: spine-clearance
+spine-clearance:
+	mkdir -p $(MEASURE_DIR)/spine_clearance
+	$(OPENROAD) -python -exit $(PROJECT_ROOT)/scripts/spine_clearance.py --odb $(MEASURE_TOP_ODB) \
+		--report $(MEASURE_DIR)/spine_clearance/report.txt --nets $(MEASURE_DIR)/spine_clearance/nets.txt --check \
+		> $(MEASURE_DIR)/spine_clearance/run.log 2>&1; \
+	status=$$?; grep -v "^\[WARNING ORD-0039\]" $(MEASURE_DIR)/spine_clearance/run.log | tail -n 22; \
+	[ $$status -eq 0 ] && grep -q "^SPINE CLEARANCE 0 violations" $(MEASURE_DIR)/spine_clearance/run.log

@@ -26,7 +26,67 @@ proc stripped_nets {strip_list} {
   return $names
 }
 
+# SPINE CLEARANCE ROUNDS
+# After the route, scripts/spine_clearance.py reads every wire at its drawn
+# width against the spine's (which the router reads at the default width).
+# The nets that it names go into 5_2_route_eco_clear.txt, lose their wires
+# and are drawn again under the clearance rule (eco_clear, below) in a
+# session of their own on the routed database (ECO_STEP route_clear), for at
+# most ECO_CLEAR_ROUNDS rounds (2 by default). A net still named after the
+# last round fails the stage.
+proc spine_clearance {results round} {
+  set report $::env(REPORTS_DIR)/5_2_route_clearance_$round.rpt
+  set named $results/5_2_route_clearance_$round.txt
+  set failed [catch {exec [info nameofexecutable] -python -exit $::env(PROJECT_ROOT)/scripts/spine_clearance.py \
+    --odb $results/5_2_route.odb --report $report --nets $named 2>@1} output]
+  puts $output
+  if {$failed || ![regexp {SPINE CLEARANCE (\d+) violations on (\d+) nets} $output -> violations nets]} {
+    utl::error FLW 967 "The spine clearance check did not run to its end on the routed database."
+  }
+  set f [open $named]
+  set names [split [string trim [read $f]] "\n"]
+  close $f
+  if {[llength [lsearch -all -inline -not -exact $names {}]] != $nets} {
+    utl::error FLW 968 "The spine clearance check named $nets nets but wrote [llength $names]."
+  }
+  return [lsearch -all -inline -not -exact $names {}]
+}
+proc spine_clearance_rounds {results} {
+  set rounds [expr {[info exists ::env(ECO_CLEAR_ROUNDS)] ? $::env(ECO_CLEAR_ROUNDS) : 2}]
+  set clear_list $results/5_2_route_eco_clear.txt
+  for {set round 1} {1} {incr round} {
+    set names [spine_clearance $results $round]
+    if {[llength $names] == 0} {
+      utl::info FLW 969 "Spine clearance holds on the routed database after [expr {$round - 1}] clearance rounds."
+      return
+    }
+    if {$round > $rounds} {
+      utl::error FLW 970 "[llength $names] nets still come too near the spine after $rounds clearance rounds: [lrange $names 0 9]"
+    }
+    set f [open $clear_list a]
+    puts $f [join $names "\n"]
+    close $f
+    set f [open $results/5_2_route_clear_round.txt w]
+    puts $f [join $names "\n"]
+    close $f
+    utl::info FLW 971 "Clearance round $round: [llength $names] nets are drawn again under eco_clear: [lrange $names 0 9]"
+    set started [clock seconds]
+    if {[catch {exec env ECO_STEP=route_clear [info nameofexecutable] -no_splash -threads [thread_count] \
+        -exit [info script] >@ stdout 2>@ stderr} message]} {
+      utl::error FLW 972 "Clearance round $round stopped: $message"
+    }
+    utl::info FLW 973 "Clearance round $round took [expr {([clock seconds] - $started) / 60}] min."
+  }
+}
+
+# The clearance rounds alone, on a database that a route step has written.
+if {$step eq "clearance"} {
+  spine_clearance_rounds $results
+  exit
+}
+
 if {$step eq "route"} {
+  file delete $results/5_2_route_eco_clear.txt
   set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
   file delete $strip_list
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
@@ -37,6 +97,7 @@ if {$step eq "route"} {
       -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr} message options]
     utl::info FLW 929 "Routing attempt $attempt took [expr {([clock seconds] - $started) / 60}] min."
     if {!$failed} {
+      spine_clearance_rounds $results
       exit
     }
     if {[lindex [dict get $options -errorcode] 0] eq "CHILDKILLED"} {
@@ -50,11 +111,31 @@ if {$step eq "route"} {
   utl::error FLW 931 "Detailed routing still stops on pins without access after $attempts attempts."
 }
 
-if {$step eq "route_attempt"} {
-  read_db $results/5_2_route_eco_placed.odb
+# A clearance round (route_clear) is an attempt on the routed database that
+# strips the nets of 5_2_route_clear_round.txt as well.
+if {$step in {route_attempt route_clear}} {
+  if {$step eq "route_clear"} {
+    read_db $results/5_2_route.odb
+  } else {
+    read_db $results/5_2_route_eco_placed.odb
+  }
   set block [ord::get_db_block]
   set destroyed 0
-  foreach name [stripped_nets $strip_list] {
+  if {$step eq "route_clear"} {
+    set f [open $results/5_2_route_clear_round.txt]
+    foreach name [split [string trim [read $f]] "\n"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 974 "The clearance round names $name, which the design does not have."
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    close $f
+  }
+  foreach name [expr {$step eq "route_attempt" ? [stripped_nets $strip_list] : {}}] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -64,7 +145,7 @@ if {$step eq "route_attempt"} {
   # Nets named in ECO_STRIP_NETS (a file, one name a line) lose their wires
   # too, for example those that a sign-off run's routing check named.
   set listed_nets {}
-  if {[info exists ::env(ECO_STRIP_NETS)] && $::env(ECO_STRIP_NETS) ne ""} {
+  if {$step eq "route_attempt" && [info exists ::env(ECO_STRIP_NETS)] && $::env(ECO_STRIP_NETS) ne ""} {
     set f [open $::env(ECO_STRIP_NETS)]
     foreach name [split [string trim [read $f]] "\n"] {
       set name [string trim $name]
@@ -93,9 +174,10 @@ if {$step eq "route_attempt"} {
   # spine and nets that the ECO route had drawn beside it, which the router
   # had reported clean, and after the fourth one such net sat 64 nm from the
   # spine's true edge, exactly three minimum spacings from the edge of a
-  # default-width wire on the spine's centre line. Every net that this
-  # route draws therefore gets, on the spine's layers, the spacing that
-  # clears the true wire when measured from the default-width one:
+  # default-width wire on the spine's centre line. A net that the spine
+  # clearance check names after a route of this stage is drawn again under a
+  # rule that gives it, on the spine's layers, the spacing that clears the
+  # true wire when measured from the default-width one:
   # half the spine's width, plus the table's spacing for that width, less
   # half the default width, rounded up to a multiple of the minimum spacing
   # (4 times on ASAP7's M6 and M7: 48 + 72 - 16 = 104 nm, so 128 nm).
@@ -143,50 +225,24 @@ if {$step eq "route_attempt"} {
   }
   utl::info FLW 943 "Attempt strips $destroyed listed nets; [llength $unrouted] signal nets are without wires and routed again."
   read_guides $results/5_2_route_eco.guide
-  # The rule goes only to the nets to be drawn whose guides on a spine layer
-  # come within ECO_CLEAR_MARGIN um (2 by default) of the spine's own guides
-  # on that layer: given to all of them on the fifth pass (527 of its 1,257
-  # nets had guides on M6 or M7), the router read 11,397 violations at 40%
-  # of its first iteration, after 25 minutes. Far from the spine a net needs
-  # no spacing beyond the layer's own.
-  set margin [expr {int([expr {[info exists ::env(ECO_CLEAR_MARGIN)] ? $::env(ECO_CLEAR_MARGIN) : 2}] * [$block getDbUnitsPerMicron])}]
-  set spine_boxes {}
-  foreach net [$block getNets] {
-    set ndr [$net getNonDefaultRule]
-    if {$ndr ne "NULL" && [$ndr getName] eq "clock_spine"} {
-      foreach guide [$net getGuides] {
-        set layer [[$guide getLayer] getName]
-        if {[dict exists $clearance $layer]} {
-          set box [$guide getBox]
-          dict lappend spine_boxes $layer [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-      }
-    }
-  }
-  if {[dict size $spine_boxes] == 0} {
-    utl::error FLW 965 "ECO route: no guide of the spine on [dict keys $clearance]."
-  }
-  proc near_spine {net spine_boxes} {
-    foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if {![dict exists $spine_boxes $layer]} {
-        continue
-      }
-      set box [$guide getBox]
-      foreach spine [dict get $spine_boxes $layer] {
-        lassign $spine x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          return 1
-        }
-      }
-    }
-    return 0
+  # The rule goes only to the nets that the spine clearance check
+  # (scripts/spine_clearance.py) named after an earlier route of this stage,
+  # listed in 5_2_route_eco_clear.txt. Given by guides to the 96 nets that
+  # came within 2 um of the spine on the fifth pass, it held the router at
+  # 40 violations (M6 spacing and shorts) for two hours; given to all of its
+  # 1,257 nets, the router read 11,397 violations at 40% of its first
+  # iteration. Far from the spine a net needs no spacing beyond the layer's.
+  set clear_list $results/5_2_route_eco_clear.txt
+  set clear_names {}
+  if {[file exists $clear_list]} {
+    set f [open $clear_list]
+    set clear_names [lsort -unique [split [string trim [read $f]] "\n"]]
+    close $f
   }
   set cleared 0
   foreach net [lsort -unique [concat $unrouted $listed_nets]] {
     set ndr [$net getNonDefaultRule]
-    if {($ndr eq "NULL" || [$ndr getName] in {eco_spaced eco_spaced_wide eco_clear}) && [near_spine $net $spine_boxes]} {
+    if {($ndr eq "NULL" || [$ndr getName] in {eco_spaced eco_spaced_wide eco_clear}) && [$net getName] in $clear_names} {
       assign_ndr -ndr eco_clear -net [$net getName]
       incr cleared
     } elseif {$ndr ne "NULL" && [$ndr getName] in {eco_spaced eco_spaced_wide eco_clear}} {
@@ -194,7 +250,7 @@ if {$step eq "route_attempt"} {
       $net setNonDefaultRule NULL
     }
   }
-  utl::info FLW 966 "$cleared of the nets to be drawn come near the spine and take the clearance rule."
+  utl::info FLW 966 "$cleared of the nets to be drawn were named by the spine clearance check and take the clearance rule."
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   utl::teeStringBegin

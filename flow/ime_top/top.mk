@@ -30,7 +30,11 @@ top-route:
 # its own, starting from the database that the step before it left. Each
 # step reads the SPEF in ECO_SPEF, extracted from the routing in place; a
 # later round drops the nets that an earlier step stripped from its copy and
-# times them from placement. The router then draws every net without wires.
+# times them from placement. The router then draws every net without wires,
+# and the spine clearance check (scripts/spine_clearance.py) reads the
+# routing at its drawn widths: the nets that it names are drawn again under
+# a wider spacing on the spine's layers, for at most ECO_CLEAR_ROUNDS rounds,
+# and the stage fails while any net stays too near the spine.
 # The flow extracts without cut resistance (the technology LEF gives none),
 # and its extraction of the routed top showed no slew over the limit, so
 # ECO_SPEF can name a sign-off run's parasitics/SS.spef instead. The stage

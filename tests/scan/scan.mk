@@ -104,8 +104,9 @@ SCAN_TOP_2 = +verilator+rand+reset+2 +verilator+seed+22 +key_seed=2 +data_seed=2
 # Each check must fail on a bad input: a lane chain stitched past one flop,
 # a lane and a top chain with their lockup latch taken out, a lane scan_out
 # gate whose chain tail pin is tied low, a lane that enters shift mode
-# without its reset, and a top whose bank pairs no longer see test_mode. The
-# target passes when all of them are caught.
+# without its reset, a lane bench whose receive reset changes during a shift,
+# and a top whose bank pairs no longer see test_mode. The target passes when
+# all of them are caught.
 SCAN_SELFTEST = $(SCAN_BUILD)/selftest
 
 $(SCAN_SELFTEST)/ime_lane_skip.v: $(SCAN_LANE_NETLIST) $(SCAN_TESTS)/mutate_netlist.py
@@ -161,6 +162,10 @@ scan-selftest: $(SCAN_BUILD)/lane/scan_lane_tb $(SCAN_SELFTEST)/ime_lane_skip.v 
 	$(SCAN_CHECK) --netlist $(SCAN_LANE_NETLIST) --report $(SCAN_LANE_REPORT) \
 		--run A=run_a.log --run B=run_b.log --same A:B:unload > check.log; \
 	status=$$?; grep -A12 "FAIL A against B" check.log; test $$status -ne 0 && grep -q "FAIL A against B unload" check.log
+	mkdir -p $(SCAN_SELFTEST)/reset_in_shift
+	cd $(SCAN_SELFTEST)/reset_in_shift && shift=$(call scan_shift_cycles,$(SCAN_LANE_REPORT)) && \
+	$(SCAN_RUN) $(SCAN_BUILD)/lane/scan_lane_tb $(SCAN_LANE_A) +reset_in_shift +verilator+seed+11 +shift_cycles=$$shift > run_a.log 2>&1; \
+	grep "CHECK FAIL" run_a.log | head -4; grep -q "CHECK FAIL .*resets static through shift flush" run_a.log
 	$(MAKE) -f $(SCAN_TESTS)/scan.mk --no-print-directory SCAN_BUILD=$(SCAN_SELFTEST)/free \
 		SCAN_LANE_NETLIST=$(SCAN_LANE_NETLIST) SCAN_TOP_NETLIST=$(SCAN_SELFTEST)/ime_top_free.v \
 		$(SCAN_SELFTEST)/free/top/scan_top_tb

@@ -77,6 +77,11 @@ module scan_lane_tb;
     end
   endtask
 
+  // The resets that the shift task holds static (the lane has no cfg reset).
+  function automatic logic [2:0] reset_state();
+    return {1'b1, core_rst_n, rx_rst_n};
+  endfunction
+
   `include "scan_steps.svh"
 
   // AES-128 REFERENCE

@@ -15,12 +15,28 @@ endfunction
 // still moves one flop a cycle.
 int shift_cycles = 4096;
 
+//
+// The resets stay as they were when the shift began, through its last
+// cycle: the shift-mode constraints hold them at one value, which the
+// bench's protocol must bear out (it shifts with them asserted and with
+// them released). With +reset_in_shift, the receive reset changes in the
+// ninth cycle of each shift, so that this check is seen to fail.
 task automatic shift(input string phase, input logic [63:0] pattern_seed);
   string text_in [CHAINS];
   string text_out [CHAINS];
   logic [CHAINS-1:0] value;
   logic [63:0] random;
+  logic [2:0] resets_at_start;
+  int reset_changes;
+  resets_at_start = reset_state();
+  reset_changes = 0;
   for (int cycle = 0; cycle < shift_cycles; cycle++) begin
+    if (cycle == 8 && $test$plusargs("reset_in_shift")) begin
+      rx_rst_n = !rx_rst_n;
+    end
+    if (reset_state() !== resets_at_start) begin
+      reset_changes++;
+    end
     value = scan_out;
     #1000;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -35,6 +51,10 @@ task automatic shift(input string phase, input logic [63:0] pattern_seed);
     scan_clk = 1'b0;
     #2500;
   end
+  if (reset_state() !== resets_at_start) begin
+    reset_changes++;
+  end
+  check(reset_changes == 0, $sformatf("resets static through shift %s (%0d cycles with a change)", phase, reset_changes));
   for (int chain = 0; chain < CHAINS; chain++) begin
     $display("SCAN %s %0d IN %s", phase, chain, text_in[chain]);
     $display("SCAN %s %0d OUT %s", phase, chain, text_out[chain]);

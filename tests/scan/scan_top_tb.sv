@@ -85,6 +85,11 @@ module scan_top_tb;
     end
   endtask
 
+  // The resets that the shift task holds static (the lane has no cfg reset).
+  function automatic logic [2:0] reset_state();
+    return {cfg_rst_n, core_rst_n, rx_rst_n};
+  endfunction
+
   `include "scan_steps.svh"
 
   longint unsigned key_seed = 1;

@@ -1,0 +1,137 @@
+#!/bin/sh
+# Usage: scripts/signoff_build.sh (from the project root; make signoff calls
+# it with SIGNOFF_MAKE, SIGNOFF_MEASURE, SIGNOFF_THREADS and SIGNOFF_OUT set).
+#
+# The sign-off build: every level from its sources to GDS, stage by stage,
+# then the sign-off runs and the project's own checks. The stages run in
+# order and stop at the first failure; the checks after them all run, and
+# the script fails at the end if any of them failed.
+#
+# RESUMING
+# Each stage that ends well leaves a stamp under build/signoff_stamps that
+# holds the digest of the build's inputs: the content of every tracked file
+# outside doc/, runs/ and the README, and the thread count. When the script
+# is started again on the same inputs, it passes over the stamped stages at
+# the head of the list and resumes at the first one without a stamp (for
+# example after the machine stopped in the middle of a stage); once one stage
+# runs, every stage after it runs too. A check is passed over only while its
+# stamp matches and no stage ran. Changed inputs give another digest, so
+# everything runs again. make signoff-clean removes the stamps.
+set -u
+
+: "${SIGNOFF_MAKE:?}" "${SIGNOFF_MEASURE:?}" "${SIGNOFF_THREADS:?}" "${SIGNOFF_OUT:?}"
+stamps=build/signoff_stamps
+failed_list=build/signoff_failed.txt
+log=build/signoff_build.log
+mkdir -p "$stamps"
+
+digest=$( { git ls-files -z -- . ':!doc' ':!runs' ':!README.md' | xargs -0 sha256sum; echo "threads $SIGNOFF_THREADS"; } \
+  | sha256sum | cut -d' ' -f1)
+if [ -z "$digest" ]; then
+  echo "signoff: the inputs' digest could not be taken" | tee -a "$log"
+  exit 1
+fi
+echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest, $SIGNOFF_THREADS threads" | tee -a "$log"
+
+ran=0
+# stage NAME COMMAND...: a build stage; stops the script when it fails.
+stage() {
+  name=$1
+  shift
+  if [ "$ran" -eq 0 ] && [ "$(cat "$stamps/$name" 2>/dev/null)" = "$digest" ]; then
+    echo "signoff: $name done on these inputs, passed over" | tee -a "$log"
+    return 0
+  fi
+  ran=1
+  rm -f "$stamps/$name"
+  start=$(date +%s)
+  echo "signoff: $(date -u '+%H:%M:%S') $name: $*" | tee -a "$log"
+  if ! "$@"; then
+    echo "signoff: $name failed after $(( $(date +%s) - start )) s" | tee -a "$log"
+    exit 1
+  fi
+  echo "$digest" > "$stamps/$name"
+  echo "signoff: $name done in $(( $(date +%s) - start )) s" | tee -a "$log"
+}
+
+# check NAME COMMAND...: a check; a failure is listed and the script goes on.
+check() {
+  name=$1
+  shift
+  if [ "$ran" -eq 0 ] && [ "$(cat "$stamps/$name" 2>/dev/null)" = "$digest" ]; then
+    echo "signoff: $name passed on these inputs, passed over" | tee -a "$log"
+    return 0
+  fi
+  rm -f "$stamps/$name"
+  start=$(date +%s)
+  echo "signoff: $(date -u '+%H:%M:%S') $name: $*" | tee -a "$log"
+  if "$@"; then
+    echo "$digest" > "$stamps/$name"
+    echo "signoff: $name passed in $(( $(date +%s) - start )) s" | tee -a "$log"
+  else
+    echo "$name" >> "$failed_list"
+    echo "signoff: $name FAILED after $(( $(date +%s) - start )) s" | tee -a "$log"
+  fi
+}
+
+m() {
+  # shellcheck disable=SC2086
+  $SIGNOFF_MAKE "$@"
+}
+
+# LANE
+stage lane-synth-floorplan m lane-synth lane-floorplan
+stage lane-place m lane-place
+stage lane-check m lane-check
+stage lane-cts m lane-cts
+stage lane-grt m lane-grt
+stage lane-route m lane-route
+stage lane-final m lane-final
+stage lane-eco m lane-eco ECO_MODE=shift
+stage lane-final-eco m lane-final
+stage lane-abstract m lane-abstract LANE_VIEW_SOURCE=6_final
+
+# TOP
+# The routed ECO stage reads parasitics extracted from the routing before it,
+# so top-final runs before it and again after it, and the tap balance reads
+# the lane's spread at the slow corner from make measure-lane.
+stage top-synth-floorplan m top-synth top-floorplan
+stage top-place m top-place
+stage top-check m top-check
+stage top-cts m top-cts
+stage top-grt m top-grt
+stage top-route m top-route
+stage top-final m top-final
+# shellcheck disable=SC2086
+stage measure-lane-eco m measure-lane CORNER=slow $SIGNOFF_MEASURE
+stage top-eco-1 m top-eco
+stage top-final-eco-1 m top-final
+stage top-eco-2 m top-eco
+stage top-final-eco-2 m top-final
+stage top-tap-report m top-tap-report
+
+# SIGN-OFF AND CHECKS
+rm -f "$failed_list"
+check signoff-ime_lane signoff run signoff/ime_lane.toml --out "$SIGNOFF_OUT/ime_lane" -j "$SIGNOFF_THREADS"
+check signoff-ime_top signoff run signoff/ime_top.toml --out "$SIGNOFF_OUT/ime_top" -j "$SIGNOFF_THREADS"
+for corner in slow fast; do
+  # shellcheck disable=SC2086
+  check measure-lane-$corner m measure-lane CORNER=$corner $SIGNOFF_MEASURE
+  # shellcheck disable=SC2086
+  check measure-top-$corner m measure-top CORNER=$corner $SIGNOFF_MEASURE
+  for mode in func shift; do
+    # shellcheck disable=SC2086
+    check flat-timing-$mode-$corner m flat-timing CORNER=$corner MODE=$mode $SIGNOFF_MEASURE
+  done
+done
+check scan m scan-lane scan-top SCAN_STAGE=6_final
+check four-state m four_state
+check check-shift-inputs m check-shift-inputs STAGE=6_final
+check spine-clearance m spine-clearance STAGE=6_final
+
+echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') end" | tee -a "$log"
+if [ -s "$failed_list" ]; then
+  echo "signoff: failed: $(tr '\n' ' ' < "$failed_list")" | tee -a "$log"
+  exit 1
+fi
+echo "signoff: every stage and check passed" | tee -a "$log"
