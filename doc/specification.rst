@@ -625,6 +625,20 @@ therefore put scan_clk on both clock pins. The select is static and changes
 only while the resets are asserted, so no glitch-free switch is needed. The
 rx_clk runs freely while the PHY slice is trained.
 
+In shift mode the two pins of a lane must therefore arrive so that the
+lane's receive registers (behind its scan_clk pin) and its core registers
+(behind its clk_core pin and the spine) stand together, since the lane's
+constraints time paths between them on one clock with no skew and its view
+carries none of them. The tree stage delays each lane's scan_clk pin with a
+chain of buffers beside the pin, sized on placement estimates; the routed
+ECO stage's tap balance then removes buffers from each chain's lane end
+until the pin's arrival plus the lane's scan_clk insertion meets the
+clk_core pin's arrival plus its clk_core insertion (the middle of each range
+in the lane's slow view), at SS without derates. On the fourth ECO pass of
+the spine build, whose chains were left as the tree stage sized them, flat
+timing in shift mode read the receive registers 118 to 212 ps after the core
+registers, and hold missed by up to -275 ps at D pins between the two.
+
 Clock gates use ``ime_clock_gate``, the kit's integrated clock gate with its
 test enable driven by scan_en. The keystream store is gated per block, and in
 the lane the gates sit at the last level of the clk_core tree.

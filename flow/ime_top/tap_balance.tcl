@@ -309,6 +309,85 @@ foreach branch [lsort -dictionary [dict keys $branches]] {
 report_windows after
 set resized $spine_swapped
 
+# LANE SCAN_CLK PINS
+# In shift mode a lane's receive registers run on its scan_clk pin, which the
+# tree stage delays by a chain of buffers beside the pin (clock_balance.tcl),
+# and its core registers on its clk_core pin behind the root mux and the
+# spine. The chains are sized on placement estimates before the spine takes
+# SLVT: on the spine build's fourth ECO pass, flat timing in shift mode read
+# each lane's receive registers 118 to 212 ps after its core registers at SS
+# (their means, without derate), and hold missed by up to -275 ps at D pins
+# between the two inside the lanes. Each chain therefore loses buffers from
+# its lane end, as many as bring the scan_clk pin's arrival plus the lane's
+# scan_clk insertion nearest to the clk_core pin's arrival plus its clk_core
+# insertion (each the middle of the view's range), in shift mode at SS
+# without derates. A chain is never lengthened here. The merged nets lose
+# their wires and are routed again. CLOCK_SCAN_TRIM=0 leaves the chains.
+source $::env(PROJECT_ROOT)/flow/ime_top/lane_insertion.tcl
+set scan_trimmed 0
+set scan_nets {}
+if {![info exists ::env(CLOCK_SCAN_TRIM)] || $::env(CLOCK_SCAN_TRIM)} {
+  lassign [lane_insertion $::env(LANE_VIEWS)/ime_lane_slow.lib scan_clk] scan_min scan_max
+  lassign [lane_insertion $::env(LANE_VIEWS)/ime_lane_slow.lib clk_core] core_min core_max
+  set scan_mid [expr {($scan_min + $scan_max) / 2.0}]
+  set core_mid [expr {($core_min + $core_max) / 2.0}]
+  # Shift mode: the root mux passes scan_clk to the spine.
+  unset_case_analysis [get_ports scan_clk]
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name scan_trim -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_trim]
+  proc scan_gap {lane} {
+    set scan [get_property [get_pins $lane/scan_clk] arrival_max_rise]
+    set core [get_property [get_pins $lane/clk_core] arrival_max_rise]
+    if {$scan eq "" || $core eq ""} {
+      utl::error FLW 975 "No shift-mode clock arrival at $lane's clock pins."
+    }
+    return [expr {$scan + $::scan_mid - $core - $::core_mid}]
+  }
+  foreach tap [lane_taps] {
+    set lane [lindex $tap 0]
+    set chain_name [regsub -all {/} $lane _]_scan_clk_delay_
+    set gap [scan_gap $lane]
+    set start_gap $gap
+    set removed 0
+    while {$gap > $tolerance} {
+      set pin_iterm [[$block findInst $lane] findITerm scan_clk]
+      set driver [[$pin_iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ${chain_name}* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [$driver getNet]
+      set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      # A buffer whose removal would leave the lane further from its core
+      # registers than it is stays.
+      if {$gap - $delay < -$gap} {
+        break
+      }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      dict set scan_nets [$in_net getName] $in_net
+      incr removed
+      set gap [scan_gap $lane]
+    }
+    incr scan_trimmed $removed
+    utl::info FLW 976 [format "Scan clock of %s: receive registers %.1f ps from its core registers, %d chain buffers removed, now %.1f ps." \
+      $lane $start_gap $removed $gap]
+  }
+  delete_clock [get_clocks scan_trim]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_clk]
+}
+
 # CLOCK PINS
 # A register clock pin whose slew at SS is over CLOCK_PIN_SLEW_STRIP ps
 # (the TT limit is 60 ps) gets a buffer of its own beside it, the cell from
@@ -430,13 +509,13 @@ foreach other [$block getInsts] {
     }
   }
 }
-set touched [dict merge $touched $slow_pin_nets]
+set touched [dict merge $touched $slow_pin_nets $scan_nets]
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 942 "Tap balance: $added branch buffers added, $pin_buffers clock pin buffers, $spine_swapped spine buffers swapped, [llength $changed] cells changed, [dict size $touched] nets to route again."
+utl::info FLW 942 "Tap balance: $added branch buffers added, $pin_buffers clock pin buffers, $spine_swapped spine buffers swapped, $scan_trimmed scan clock chain buffers removed, [llength $changed] cells changed, [dict size $touched] nets to route again."
 global_route -end_incremental
 global_connect
 

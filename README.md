@@ -173,16 +173,17 @@ Verilog, Python 3 with pytest, and rumur for the protocol models.
 | `make unit` | the unit benches |
 | `make lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-abstract` | the lane from synthesis to GDS and its views (`LANE_VIEW_SOURCE=6_final`) |
 | `make top-floorplan top-place top-check top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views`; `top-check` holds the top's floorplan (keep-out on every layer, macro orientation, pin sides, channels, port buffers, routing layers) and runs in `make signoff`, not in CI, because a top floorplan needs the top's synthesis and the lane's views |
-| `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route; it reads the lane's spread from `make measure-lane CORNER=slow` |
+| `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route and its spine clearance rounds (nets that the clearance check names are drawn again under a wider spacing beside the spine); it reads the lane's spread from `make measure-lane CORNER=slow` |
 | `make top-eco-vt` | a threshold-only ECO on the routed top for the last setup misses (no cell moves, no wire changes), then fill; it stops on any change other than a threshold swap |
 | `make top-eco-wire ECO_WIRE_EDITS=FILE` | nets drawn again on the routed top by a committed edit list (under `flow/ime_top/eco_wire/`), for a last violation that the router reports clean; each statement to be removed must be in the routing, so a list made for one database cannot change another; then fill |
 | `make top-fill` | fill and the route stage's outputs after a route step of `top-eco` run on its own |
 | `make top-tap-report` | each tap's arrival at its lane pin and its slew at SS, TT and FF on the final database |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts; fails when any fails |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (`scripts/signoff_build.sh`); fails when any fails; started again on the same inputs, it resumes at the first stage that has not ended well (`make signoff-clean` removes its stamps) |
 | `make handoff` | the hand-off views of both levels from their final databases (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC per mode) and a manifest, into `build/handoff` |
 | `make top-picture` | the layout picture of the routed top (lanes, banks, keep-out and clock spine) |
 | `make scan-lane scan-top scan-selftest` | the scan shift simulation on the flow's netlists |
 | `make measure-lane measure-top flat-timing` | clock insertion, skew, rx spreads and SLVT share, and flat timing across the hierarchy |
+| `make spine-clearance` | every wire of the routed top at its drawn width against the spine's 96 nm wires and the layers' spacing table, which the detailed router does not read on an already routed spine |
 | `make check-shift-inputs check-shift-inputs-selftest` | proof on the layout that the inputs held in shift mode reach only deselected scan D pins, and its self-test |
 
 Results go to `build/`, which is a link to a folder outside the checkout.
