@@ -10,7 +10,8 @@
 # RESUMING
 # Each stage that ends well leaves a stamp under build/signoff_stamps that
 # holds the digest of the build's inputs: the content of every tracked file
-# outside doc/, runs/ and the README, and the thread count. When the script
+# outside doc/, runs/ and the README, and the thread count (a lane stage's
+# digest covers the lane's own inputs only, below). When the script
 # is started again on the same inputs, it passes over the stamped stages at
 # the head of the list and resumes at the first one without a stamp (for
 # example after the machine stopped in the middle of a stage); once one stage
@@ -25,20 +26,34 @@ failed_list=build/signoff_failed.txt
 log=build/signoff_build.log
 mkdir -p "$stamps"
 
-digest=$( { git ls-files -z -- . ':!doc' ':!runs' ':!README.md' | xargs -0 sha256sum; echo "threads $SIGNOFF_THREADS"; } \
-  | sha256sum | cut -d' ' -f1)
-if [ -z "$digest" ]; then
+# The lane's stages have a digest of their own, over the files that its
+# build reads (the RTL, the macros, the lane's constraints and flow, the
+# common flow scripts, the floorplan check and the Makefiles), so that a
+# change to the top alone leaves a finished lane as it is.
+inputs_digest() {
+  { git ls-files -z -- "$@" | xargs -0 sha256sum; echo "threads $SIGNOFF_THREADS"; } | sha256sum | cut -d' ' -f1
+}
+digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md')
+lane_digest=$(inputs_digest rtl macros designs 'constraints/ime_lane_*' flow/ime_lane flow/common \
+  scripts/check_floorplan.py Makefile)
+if [ -z "$digest" ] || [ -z "$lane_digest" ]; then
   echo "signoff: the inputs' digest could not be taken" | tee -a "$log"
   exit 1
 fi
-echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest, $SIGNOFF_THREADS threads" | tee -a "$log"
+echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest (lane $lane_digest), $SIGNOFF_THREADS threads" | tee -a "$log"
 
 ran=0
-# stage NAME COMMAND...: a build stage; stops the script when it fails.
+# stage NAME COMMAND...: a build stage; stops the script when it fails. A
+# lane stage (lane-*) is stamped with the lane's digest, the others with the
+# whole digest.
 stage() {
   name=$1
   shift
-  if [ "$ran" -eq 0 ] && [ "$(cat "$stamps/$name" 2>/dev/null)" = "$digest" ]; then
+  case $name in
+    lane-*) stamp=$lane_digest ;;
+    *) stamp=$digest ;;
+  esac
+  if [ "$ran" -eq 0 ] && [ "$(cat "$stamps/$name" 2>/dev/null)" = "$stamp" ]; then
     echo "signoff: $name done on these inputs, passed over" | tee -a "$log"
     return 0
   fi
@@ -50,7 +65,7 @@ stage() {
     echo "signoff: $name failed after $(( $(date +%s) - start )) s" | tee -a "$log"
     exit 1
   fi
-  echo "$digest" > "$stamps/$name"
+  echo "$stamp" > "$stamps/$name"
   echo "signoff: $name done in $(( $(date +%s) - start )) s" | tee -a "$log"
 }
 
