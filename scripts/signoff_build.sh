@@ -10,8 +10,9 @@
 # RESUMING
 # Each stage that ends well leaves a stamp under build/signoff_stamps that
 # holds the digest of the build's inputs: the content of every tracked file
-# outside doc/, runs/ and the README, and the thread count (a lane stage's
-# digest covers the lane's own inputs only, below). When the script
+# outside doc/, runs/ and the README, and the thread count (a build stage's
+# digest leaves out the benches and the sign-off configuration, and a lane
+# stage's covers the lane's own inputs only, below). When the script
 # is started again on the same inputs, it passes over the stamped stages at
 # the head of the list and resumes at the first one without a stamp (for
 # example after the machine stopped in the middle of a stage); once one stage
@@ -34,24 +35,26 @@ inputs_digest() {
   { git ls-files -z -- "$@" | xargs -0 sha256sum; echo "threads $SIGNOFF_THREADS"; } | sha256sum | cut -d' ' -f1
 }
 digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md')
+top_digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md' ':!tests' ':!tb' ':!model' ':!signoff' ':!.ci')
 lane_digest=$(inputs_digest rtl macros designs 'constraints/ime_lane_*' flow/ime_lane flow/common \
   scripts/check_floorplan.py Makefile)
-if [ -z "$digest" ] || [ -z "$lane_digest" ]; then
+if [ -z "$digest" ] || [ -z "$top_digest" ] || [ -z "$lane_digest" ]; then
   echo "signoff: the inputs' digest could not be taken" | tee -a "$log"
   exit 1
 fi
-echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest (lane $lane_digest), $SIGNOFF_THREADS threads" | tee -a "$log"
+echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest (build $top_digest, lane $lane_digest), $SIGNOFF_THREADS threads" | tee -a "$log"
 
 ran=0
 # stage NAME COMMAND...: a build stage; stops the script when it fails. A
 # lane stage (lane-*) is stamped with the lane's digest, the others with the
-# whole digest.
+# build's (every input but the benches, models and sign-off configuration,
+# which only the checks read).
 stage() {
   name=$1
   shift
   case $name in
     lane-*) stamp=$lane_digest ;;
-    *) stamp=$digest ;;
+    *) stamp=$top_digest ;;
   esac
   if [ "$ran" -eq 0 ] && [ "$(cat "$stamps/$name" 2>/dev/null)" = "$stamp" ]; then
     echo "signoff: $name done on these inputs, passed over" | tee -a "$log"
