@@ -636,7 +636,7 @@ until the pin's arrival plus the lane's scan_clk insertion meets the
 clk_core pin's arrival plus its clk_core insertion (the middle of each range
 in the lane's slow view), at SS without derates. On the fourth ECO pass of
 the spine build, whose chains were left as the tree stage sized them, flat
-timing in shift mode read the receive registers 118 to 212 ps after the core
+timing in shift mode read the receive registers 119 to 213 ps after the core
 registers, and hold missed by up to -275 ps at D pins between the two.
 
 Clock gates use ``ime_clock_gate``, the kit's integrated clock gate with its

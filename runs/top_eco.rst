@@ -399,3 +399,58 @@ make handoff built every view from this database (``build/handoff_c18``,
 about 9 min, af6926e); the top's output arcs read as on the fourth pass
 (reg_rdata[0] 1,396.9 / 787.8 ps, axi_rdata[0] 647.5 / 406.9 ps at
 2.88 fF).
+
+Spine clearance check and the route's clearance rounds
+======================================================
+
+scripts/spine_clearance.py (``make spine-clearance``, run with ``openroad
+-python``) reads every wire and via of the routed top at its drawn size, as
+odb gives it with the non-default rule's width, and reports each shape of
+another net on a layer that clock_spine widens (M6, M7) that comes nearer
+to a spine shape than the layer's spacing table asks for the wider of the
+two at their parallel run. On the fourth pass's final database
+(``ime_top_c15``) it reported 3 violations on 1 net, key_load_hash[33] at
+64 nm from clock_spine_7_clock (72 nm asked), and exited 1 under
+``--check``; on the wire ECO's (``ime_top_c18``) it reported none. Each run
+read 16 spine nets with 239 shapes and 63,345 nets, in about 14 s.
+
+The ECO route step now runs the check after its route and draws the nets
+that it names again under eco_clear (128 nm on M6 and M7), at most two
+rounds (``ECO_CLEAR_ROUNDS``), in a session of its own on the routed
+database (``ECO_STEP=route_clear``); a net still named after the last round
+fails the stage. The rule no longer goes by guide proximity, which held the
+fifth pass's route at 40 violations.
+
+Shift mode: resets and the lanes' scan clock pins
+=================================================
+
+Flat timing in shift mode on ``ime_top_c18`` (make flat-timing, before this
+change): hold -275.0 ps at SS and -153.3 ps at FF, 152 misses at lane D
+pins and 16 at lane reset pins at SS, all behind the rxN_rst_n ports. The
+shift constraints timed the resets as data on scan_clk from the mean
+arrival, and the scan bench shifts with the resets asserted and with them
+released, changing them only between shifts (the registers on the chains
+take their reset through D). The shift constraints now hold the resets at
+one value, and the scan benches check in every shift that no reset changes
+(self-test: with ``+reset_in_shift`` the lane bench fails the check in all
+three shifts). The lane bench passed 47 checks with 0 failed on the lane's
+final netlist.
+
+With the resets held, flat timing in shift mode on the same database read
+hold -275.0 ps at SS (40 misses at lane D pins, 6 at reset pins) and
+-142.5 ps at FF (40 and 2). The worst path runs inside lane 3 from
+read_pointer_gray[1] (a core register, clock at 1,109.2 ps early) to its
+synchronizer's first stage (a receive register). A probe of the shift-mode
+clock arrivals at SS, flat, without derate, read the top's 8,833 registers
+at a mean of 1,282.3 ps and every lane's core registers within 16 ps of
+that, but each lane's receive registers 119 to 213 ps later (lane 3: 1,484.0
+against 1,270.7 ps), and each lane's scan_clk pin 166 to 259 ps after its
+clk_core pin. The scan_clk pins are delayed by chains of BUFx4 beside
+them, which the tree stage sized on placement estimates before the
+spine took SLVT.
+
+The tap balance therefore trims each chain from its lane end in shift mode
+on the routing's SPEF (b3cb559). Run on the wire ECO's routing in a scratch
+folder, it read the lanes' receive registers 140.3 to 229.3 ps after their
+core registers by the views' insertion figures, removed 55 buffers (5 to 9
+a lane) and left every lane within 15.4 ps; it changed no other cell.

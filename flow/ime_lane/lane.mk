@@ -56,6 +56,9 @@ lane-eco:
 	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(LANE_RESULTS) REPORTS_DIR=$(LANE_WORK)/reports/asap7/ime_lane/base \
 		ECO_MODE=$(ECO_MODE) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit \
 		flow/ime_lane/eco.tcl > $(LANE_WORK)/eco_$(ECO_MODE).log 2>&1
+	PROJECT_ROOT=$(PROJECT_ROOT) RESULTS_DIR=$(LANE_RESULTS) REPORTS_DIR=$(LANE_WORK)/reports/asap7/ime_lane/base \
+		ECO_STEP=route $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit \
+		flow/ime_lane/eco.tcl > $(LANE_WORK)/eco_$(ECO_MODE)_route.log 2>&1
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 lane-final:
