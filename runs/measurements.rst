@@ -714,3 +714,59 @@ final databases with the flow's SPEF of both levels:
 
 These match the fourth pass's figures, each TNS within 7 ps: the wire ECO moved
 one net's wire and no cell.
+
+Sixth pass before its clearance round (ime_top_c19a)
+====================================================
+
+The sixth pass's routing before its clearance round (top_eco record, build
+``ime_top_c19a``: the fifth pass's lane-pin split and the scan clock trim,
+flow of b3cb559), with the closure lane and the lane views that carry the
+150 ps input limit; make measure-lane, measure-top, flat-timing and
+spine-clearance run on the final databases with the flow's SPEF:
+
+- make measure-top passes at both corners: clk_core insertion 591.5 ps at
+  SS and 406.6 ps at FF, skew 90.0 and 75.0 ps without derate (derated
+  spread 162.0 and 121.5 ps); the rx figures from the ports pass on every
+  lane at both corners (insertion 191.8 to 192.1 ps at SS, 115.8 to 115.9
+  ps at FF); SLVT 2.1% of cells (1,325 of 62,429).
+- Lane input pins over 150 ps at SS in functional mode, by a probe on the
+  final database with the new views: 83 (638 on ime_top_c18), worst
+  1,355.1 ps at lane 4's scan_in[1]; the 12 worst are lanes' scan_in pins,
+  then lane 6's key_load_hash[61] at 235.5 ps and lane 0's scan_en at
+  220.9 ps. The timer counts 84 slew violations against the views' limit.
+- make spine-clearance fails: 21 places on 5 nets at 64 nm from a spine
+  wire on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - func SS
+     - clk_core -95.9 ps (TNS -5,990.8 ps), inside lane 0 behind
+       key_load_cipher[90]; cfg_clk +44.4 ps
+     - clk_core +33.1 ps
+   * - func FF
+     - clk_core +228.2 ps, cfg_clk +288.6 ps
+     - clk_core +6.3 ps, cfg_clk +27.3 ps
+   * - shift SS
+     - met
+     - -52.6 ps (TNS -821.0 ps; 35 misses, all at lane D pins), inside
+       lane 2 from the read pointer to its synchronizer
+   * - shift FF
+     - met
+     - -76.0 ps (TNS -2,519.6 ps; 122 misses, all at lane D pins), inside
+       lane 5 at the flush acknowledge synchronizer
+
+Functional setup at SS is worse than on ime_top_c18 (-70.4 ps): the split
+took the edge at the key pins below 150 ps, but the key broadcast's wires
+still take 90 to 140 ps a 100 um segment, and each segment adds a buffer;
+the worst path now runs through six buffers from key_load_cipher[90] to
+lane 0's pin. In shift mode the resets no longer start any miss, and the
+scan clock trim took the spread of scan_clk over top and lanes from 401.6 to
+187.2 ps at SS (insertion 1,660.6 to 1,429.0 ps late). What is left lies at
+D pins between a lane's core and receive registers, which scan_en
+deselects in shift mode: at SS from core to receive registers, and at FF
+from receive to core registers, since the trim, set at SS, leaves the
+receive registers early at FF.

@@ -454,3 +454,35 @@ on the routing's SPEF (b3cb559). Run on the wire ECO's routing in a scratch
 folder, it read the lanes' receive registers 140.3 to 229.3 ps after their
 core registers by the views' insertion figures, removed 55 buffers (5 to 9
 a lane) and left every lane within 15.4 ps; it changed no other cell.
+
+Sixth pass: the fifth pass's round with the scan clock trim (ime_top_c19)
+=========================================================================
+
+Build ``ime_top_c19`` took the fifth pass's func round as it stood (its
+placed database from ``ime_top_c17``: 568 nets split with 670 buffers for
+the lane pins' edge) and routed it without the clearance rule on any net.
+The first route attempt stopped in its third iteration after 46 min with
+DRT-1231 on u_bank_pair4/write_address_q[0]'s SE pin (net8495). Before the
+second, the tap balance's scan clock trim was run on the round's placed
+database (the routing's SPEF serves the clock nets, which the round had not
+touched): it read the same gaps as on the wire ECO's routing (140.3 to
+229.3 ps) and removed the same 55 buffers. The route then drew 1,270 nets
+(net8495 and key_load_hash[33] stripped as well) in 49 min: 13,290
+violations after the first iteration, then 509, 324 and 0.
+
+The spine clearance check on that routing named 5 nets, all 64 nm from a
+spine wire on M6 (21 places): key_load_hash[33] beside
+clock_spine_7_clock, as on the fourth pass, and four nets of the lane-pin
+split. The clearance round drew them under eco_clear: 359 violations after
+its first iteration, then 161, 132, 23, 20, 9 and 4, and it held at 2 (one
+M6 spacing, one M6 short) from about the twelfth iteration on, at about
+2 min an iteration. After 1 h 44 min the machine's memory ran out while
+the measurements below, a sign-off run and the make signoff run were
+running beside it, and the kernel ended the router (the stage reported
+``FLW-0972 ... child killed: kill signal``). No routed database of the
+round was written.
+
+The routing before the round was taken on as ``ime_top_c19a``: fill and
+final as for any pass, then the project's scripts and a sign-off run. The
+clearance check on its final database fails as it should (21 violations
+on 5 nets).

@@ -1,0 +1,74 @@
+==================================================
+make signoff from a clean checkout (release run)
+==================================================
+
+``make signoff`` runs ``scripts/signoff_build.sh``: every level from a clean
+checkout to GDS in order, the sign-off run of each level and the project's
+scripts, on 8 threads. Each run below was made in a fresh clone of the
+repository whose ``build`` link pointed to an empty folder, with nothing
+else in it.
+
+Each stage that ends well leaves a stamp with the digest of its inputs; the
+script started again on the same inputs resumes at the first stage without
+a stamp. The lane's stages are stamped with a digest of the lane's own
+inputs and the top's with one that leaves out the benches and the sign-off
+configuration, so that a later change to the top alone, or to a bench,
+leaves a finished lane, or a finished build, as it is. A run that spans
+sessions is recorded here with each part's commit and the stages that it
+passed over.
+
+Run 1 (cb9a5f4), stopped at the lane's ECO
+==========================================
+
+Started 2026-12-27 19:31 UTC. The lane's stages through ``lane-final``
+ended well in 35 min (synthesis and floorplan 157 s, placement 246 s, clock
+tree 87 s, global route 164 s, detailed route 1,278 s, final 147 s).
+``lane-eco`` (the shift round on the routed lane) then stopped:
+
+::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0032] Inserted 18 hold buffers.
+    [INFO FLW-0905] Hold ECO in shift mode: 36 nets to route again.
+    [ERROR DRT-1231] Pin u_cdc_fifo/storage\[2\]\[9\]$_DFFE_PP_/SE does not have access point
+
+The rebuild differs from the lane of the closure build (whose shift round
+inserted 25 hold buffers): its slew repair split a scan enable net, and the
+router found no access point on one of its pins, with the neighbours' wires
+as they stood. None of the cells beside the flop (within 1 um along its row
+and in the rows above and below) was new, resized or moved.
+Stripping the nets of cells within one row of the changed cells (340 nets)
+did not help; the lane's ECO now routes in attempts like the top's
+(edecd70): an attempt that stops with DRT-1231 strips the pin's net and the
+nets of every cell within one row of its cell, and the next starts again
+from the placed database. Run by hand on this run's lane, it stopped twice
+(41 and 27 nets listed, on the storage flop's SE pin and then on a counter
+engine flop's SI pin) and the third attempt ended with 0 violations.
+
+Run 2 (edecd70)
+===============
+
+Started 2026-12-27 20:50 UTC, in a fresh clone and an empty build folder.
+
+The lane's stages all ended well in 68 min on 8 threads (2026-12-27, UTC):
+
+=====================  ==========  =====
+stage                  started     s
+=====================  ==========  =====
+lane-synth-floorplan   20:50:34    182
+lane-place             20:53:36    317
+lane-check             20:58:53    1
+lane-cts               20:58:54    90
+lane-grt               21:00:24    195
+lane-route             21:03:39    1,409
+lane-final             21:27:08    146
+lane-eco (shift)       21:29:34    1,407
+lane-final             21:53:01    188
+lane-abstract          21:56:09    115
+=====================  ==========  =====
+
+The lane's shift round stopped twice with DRT-1231 and routed on its third
+attempt, as in the run by hand above (the same pins and the same 41 and 27
+nets). The views carry max_transition 150 ps on all 296 input pins. The
+top's synthesis and floorplan followed (201 s).

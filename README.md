@@ -15,23 +15,27 @@ notes for the chip team are there too.
 
 ## Status
 
-Both levels are signed off at the specified targets by the `signoff`
-command: the lane's recording sign-off run on the closure build ends in
-SIGNOFF PASS (27 checks), and the top's recording run on build
-`ime_top_c18` ends in SIGNOFF PASS (29 checks, `runs/signoff/ime_top_run.txt`),
-with `signoff/pending` empty. The closure RTL (8 S-boxes, reset relay tree,
-result relays, scan_out gates) is frozen at abdde22 and passes the bench, the
-unit benches, coverage and mutants. The top was built on that RTL with the
-clock spine on M6 and M7 (run record top_spine), its routed database was
-taken through the routed ECO stage four times, and the last violation, one
-M6 spacing violation beside the spine, was removed by a wire ECO on that
-routing (run record top_eco, commit 5708ec5 of the flow).
+The lane is signed off at the specified targets: its recording sign-off
+run on the closure build ends in SIGNOFF PASS (27 checks). The top's
+recording run on build `ime_top_c18` ended in SIGNOFF PASS (29 checks,
+`runs/signoff/ime_top_run.txt`) with the constraints and views of 4d044e4.
+Since c58dba5 the lane's views carry the specification's 150 ps limit on
+the edge at every lane input pin (flat timing had shown that sign-off missed
+slow edges there) and the shift constraints hold the resets static, so that
+PASS does not stand for the current commit: `ime_top_c18` drives 638 lane
+pins over the limit. No top database has been signed off with the current
+constraints. The sixth routed ECO pass (`ime_top_c19a`, top_eco record)
+fails sign-off on slew at 84 lane pins, setup (-48.5 ps at SS, 7
+endpoints) and the spine's clearance (5 nets at 64 nm where 72 nm is
+asked). The closure RTL (8 S-boxes, reset relay tree, result relays,
+scan_out gates) is frozen at abdde22 and passes the bench, the unit
+benches, coverage and mutants.
 
-Not closed: flat timing across the hierarchy at SS in functional mode
-(-70.4 ps inside lane 7 behind slow edges at the lane pins) and in shift
-mode (hold inside the lanes), and `make signoff` has not been run end to
-end from a clean checkout, so release 1.0 has not been made (see "Closed
-and open").
+Not closed: flat timing across the hierarchy in both modes, sign-off of a
+top built with the current constraints, and `make signoff` from a clean
+checkout, whose run has built the lane and was building the top when the
+records were last written (runs/signoff_build.rst); release 1.0 has not
+been made (see "Closed and open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
 
@@ -72,9 +76,10 @@ measured" means no run has produced the figure yet.
 | clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c18), 5708ec5 |
 | rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c18), 5708ec5 |
 | SLVT share, top | 32% | 2.1% (1,314 of 61,812 cells) | top_eco (ime_top_c18), 5708ec5 |
-| flat timing across the hierarchy | no violation in either mode at SS and FF | not met: functional setup at SS -70.4 ps (TNS -6.5 ns) inside lane 7 behind slow edges at its key pins; functional at FF passes (setup +185.4 ps, hold +6.3 ps); shift mode fails hold at both corners (-275.0 ps SS, -153.3 ps FF, inside the lanes) | top_eco (ime_top_c18), 5708ec5 |
+| flat timing across the hierarchy | no violation in either mode at SS and FF | not met. ime_top_c18: functional setup at SS -70.4 ps (TNS -6.5 ns) inside lane 7 behind slow edges at its key pins; functional at FF passes (setup +185.4 ps, hold +6.3 ps); shift hold -275.0 ps SS, -153.3 ps FF inside the lanes. ime_top_c19a (lane-pin split, resets held in shift, scan clock trim): functional setup at SS -95.9 ps (TNS -6.0 ns) inside lane 0 behind the key broadcast; FF passes (+228.2 / +6.3 ps); shift hold -52.6 ps SS, -76.0 ps FF, all at lane D pins that scan_en deselects | top_eco, measurements (ime_top_c18 at 5708ec5; ime_top_c19a at b3cb559) |
+| edge at a lane input pin | 150 ps at SS (the views' max_transition since c58dba5) | ime_top_c18: 638 pins over, worst 1,350.5 ps; ime_top_c19a: 84 pins over by sign-off, worst 1,355.1 ps at lane 4's scan_in[1] (the 12 worst are scan_in pins) | measurements, sign-off of ime_top_c19a, b3cb559 |
 | scan shift, every chain | all chains | 112 of 112 checks pass on the final netlists | top_eco (ime_top_c18), 5708ec5 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on ime_top_c18, with `signoff/pending` empty | top_eco, runs/signoff/ime_top_run.txt, af6926e |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on ime_top_c18 with the constraints and views of 4d044e4 (`signoff/pending` empty); not signed off with the current constraints: ime_top_c19a fails electrical (slew at 84 lane pins), slack (setup -48.5 ps at SS) and the spine clearance | top_eco, runs/signoff/ime_top_run.txt, af6926e; build/signoff/c19a_top |
 
 The routed lane of an earlier build (run lane_route) is drawn in
 `runs/ime_lane_routed.png`.
@@ -106,35 +111,50 @@ last routing violation, where key_load_hash[33] ran 64 nm from the spine's
 96 nm M6 wire (the layer's table asks 72 nm). The detailed router reads an
 already routed spine at the default width, so it had reported that place
 clean through three routes; `make top-eco-wire` ran the net straight on its
-own track. The top's sign-off then passes every check. `make handoff` has
+own track. The top's sign-off then passed every check, with the constraints
+and views of 4d044e4. `make handoff` has
 been run on this database.
 
-Open, on ime_top_c18 (top_eco record) unless said otherwise:
+Added since, and run on the sixth pass (top_eco record, ime_top_c19a):
+the lanes' views carry the 150 ps input limit, so that repair and sign-off
+see the edge at a lane pin; the spine clearance check (`make
+spine-clearance`), seen failing on the fourth pass's routing and clean on
+the wire ECO's, and the route step's clearance rounds that draw the nets it
+names again under a wider spacing; the resets held static in shift mode,
+with the scan benches checking it in every shift; the tap balance's trim of
+each lane's scan_clk delay chain, which took the spread of scan_clk over
+top and lanes in shift mode from 401.6 to 187.2 ps at SS; the lane's ECO
+route in attempts after DRT-1231; `make signoff` resuming from stamps.
 
-- Flat timing at SS in functional mode: -70.4 ps (TNS -6.5 ns) inside lane
-  7 behind the key broadcast. A probe on the routing found 638 lane input
-  pins over 150 ps at SS, up to 1.35 ns, at the far ends of long nets along
-  the lane row. The lanes' views carry no slew limit on their input pins
-  and are characterized with a sharp edge there, so neither the flow's
-  repair nor sign-off sees these edges; sign-off's check at the pin passes.
-  The routed ECO stage's func round now splits those nets' wires (the
-  specification holds each lane pin's edge to 150 ps at SS): on a fifth
-  pass it split 568 nets with 670 buffers, but its route held at 40
-  violations after about two hours and was stopped, so no routed database
-  shows the effect yet. Adding the pins' limit to the lanes' views, so that
-  repair and sign-off see it, was not done.
-- Flat timing in shift mode: hold misses inside the lanes (deselected D
-  pins, and removal at the rx reset synchronizers, which the lanes' views
-  carry no arc for), -275.0 ps at SS and -153.3 ps at FF. Flat functional
-  timing at FF passes. Scan shift passes through every chain (112 of 112).
-- The route step's spine clearance rule (nets drawn by an ECO route near
-  the spine keep 128 nm on M6 and M7) is committed but no route with it has
-  converged: the fifth pass's route was the only one, and its 40 remaining
-  violations were not classified.
-- `make signoff` has not been run end to end from a clean checkout. The
-  signed-off top took four ECO passes with the flow changed between them
-  and a wire ECO whose edit list names this routing; a rebuild would route
-  differently and does not apply that list.
+Open:
+
+- Functional setup into the lanes behind the key broadcast. The key
+  registers drive their 192 bits across the lane row to every lane in one cycle.
+  On ime_top_c18 slow edges at the lane pins (638 pins over 150 ps at SS)
+  cost the lanes' first cells delay that sign-off did not see: flat timing
+  -70.4 ps. The sixth pass split those nets at 100 um: 83 pins stay over
+  the limit (the scan_in pins, whose nets the split left whole, and a few
+  key pins), and the buffers added along the still resistive wires made
+  the paths slower: sign-off -48.5 ps at SS (7 endpoints), flat -95.9 ps.
+  The next steps are the views' limit seen from placement on (the run of
+  `make signoff` below), and a register stage or a proven multicycle on
+  the key broadcast if that does not close it.
+- Flat timing in shift mode: -52.6 ps at SS and -76.0 ps at FF on
+  ime_top_c19a, all at D pins between a lane's core and receive registers,
+  which scan_en deselects in shift mode. The lane's scan_clk pin and its
+  clk_core pin reach those registers by different trees; the trim, set at
+  SS from the views' insertion figures, leaves misses from core to receive
+  registers at SS and from receive to core registers at FF. The lane's own
+  constraints put one clock on both pins with no skew, and its views carry
+  none of these paths.
+- The spine clearance: on the sixth pass the check named 5 nets at 64 nm
+  from the spine; the clearance round drew them under the wider rule and
+  held at 2 M6 violations for about 20 iterations, until the machine's
+  memory ran out beside other runs and the router was ended. No routed
+  database of the sixth pass has both the clearance and no violation.
+- `make signoff` from a clean checkout: its run (runs/signoff_build.rst)
+  built the lane in 68 min and was in the top's stages when these records
+  were written; it resumes from its stamps on the same inputs.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
@@ -147,13 +167,14 @@ Open, on ime_top_c18 (top_eco record) unless said otherwise:
 
 Release 1.0 has not been made. It needs SIGNOFF PASS at both levels from
 `make signoff` on a clean checkout, the project's scripts passing, and
-`signoff run ... --release` at each level. Both levels are signed off on
-their current databases, but flat timing is open and `make signoff` has not
-been run end to end: at about two hours for the lane, four for the top's
-flow, one to two for each of its two ECO passes and one for the sign-off
-runs, it does not fit in one session on this machine as it stands. When it
-is made, this section will name the release commit and its run record under
-`runs/`.
+`signoff run ... --release` at each level. The top is not signed off with
+the current constraints, flat timing is open, and the run of `make
+signoff` from a clean checkout (runs/signoff_build.rst) had built the lane
+and was in the top's stages when these records were written. The lane took
+68 min on 8 threads; the top's flow and its two ECO passes take longer than
+the rest of a session, so the run resumes from its stamps in the next one.
+When the release is made, this section will name the release commit and its
+run record under `runs/`.
 
 ## Tools
 
