@@ -256,6 +256,26 @@ global router's overflow for later ones.
      - 0 by sign-off's routing check
      - 180,580 um² die
 
+   * - `top_eco`_ (sixth pass before its clearance round, ime_top_c19a)
+     - abdde22 RTL, b3cb559 flow
+     - GDS
+     - -48.5 (sign-off, SS); flat -95.9
+     - -0.17 ns (sign-off, 7 endpoints)
+     - +6.3 (flat, func FF)
+     - 0
+     - 12 M6 spacing beside the spine by sign-off's routing check
+     - 180,580 um² die
+
+   * - `signoff_build`_ (make signoff from a clean checkout, run 2)
+     - edecd70
+     - lane GDS and views; top at detailed route when recorded
+     - not yet
+     - not yet
+     - not yet
+     - 0 at the top's global route
+     - lane ECO route 0
+     - not yet
+
 .. _lane_placement: lane_placement.rst
 .. _top_placement: top_placement.rst
 .. _lane_route: lane_route.rst
@@ -265,6 +285,7 @@ global router's overflow for later ones.
 .. _top_closure: top_closure.rst
 .. _top_spine: top_spine.rst
 .. _top_eco: top_eco.rst
+.. _signoff_build: signoff_build.rst
 
 Function runs are recorded in `function.rst <function.rst>`_, coverage and
 mutants in `coverage.rst <coverage.rst>`_, the scan shift simulation in

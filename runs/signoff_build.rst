@@ -72,3 +72,13 @@ The lane's shift round stopped twice with DRT-1231 and routed on its third
 attempt, as in the run by hand above (the same pins and the same 41 and 27
 nets). The views carry max_transition 150 ps on all 296 input pins. The
 top's synthesis and floorplan followed (201 s).
+
+The top's stages followed (UTC): top-synth-floorplan from 21:58:04 (201 s),
+top-place from 22:01:25 (978 s), top-check (the top's floorplan check, 3 s,
+passed), top-cts from 22:17:46 (966 s), top-grt from 22:33:52. A probe of
+the placed database (``3_place.odb``, placement estimates, SS, the views'
+limits) read every lane data pin within 150 ps; the only lane pins over it
+were the 16 clock pins, which the tree stage had not yet buffered. The
+placement's repair found 1,475 slew violations and inserted 9,056 buffers
+in 1,788 nets in its first pass (earlier top builds: 1,372 to 1,542 and
+7,537 to 8,890).

@@ -486,3 +486,43 @@ The routing before the round was taken on as ``ime_top_c19a``: fill and
 final as for any pass, then the project's scripts and a sign-off run. The
 clearance check on its final database fails as it should (21 violations
 on 5 nets).
+
+Sign-off of ``ime_top_c19a`` (``build/signoff/c19a_top``, -j 6, recording
+off), with the lane views' 150 ps input limit and the shift constraints of
+this commit:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 84 pins over; worst u_lane4/scan_in[1] 1.355 ns (at most 0.15), u_lane3/scan_in[0] 1.192 ns (at most 0.15)
+            fail slew/func/FF: 44 pins over; worst u_lane4/scan_in[1] 1.296 ns (at most 0.15), u_lane3/scan_in[0] 1.152 ns (at most 0.15)
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/SS: -0.048493 ns (at least 0), key_load_hash[61]$_SDFF_PP0_/QN to u_lane7/key_load_hash[61]; 7 of 20577 endpoints miss, by 0.1678 ns in all
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M6: 12 in .../c19a_top/routing/violations.txt: clock_spine_3_clock and net20610 at 99.372 80.448 um, ...
+
+    FAIL  record       16 of 19 items passed
+            fail exceptions: 23, recorded as 22 (within 0.02)
+    SIGNOFF FAIL ime_top (not signed off): 26 passed; failed: routing, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+(Slew at TT reads 49 pins over; shift mode reads 84, 49 and 44 at SS, TT
+and FF, as func mode does.) The record check compares the figures with
+those of the recording run on ime_top_c18: the shift constraints' case
+analysis on the resets is one exception more, and setup and wire length
+moved. The drc check passed on 364 of the die's 1,820 windows (the tool's
+sample). The run took 75 min; its output is in
+runs/signoff/ime_top_c19a_run.txt.
+The routing check names the same nets beside the spine as the project's
+clearance check. The other 26 checks passed: lock, size, design,
+structure, placement, equiv, bench, grid, crossings, coverage, power,
+parasitics, corners, lvs, ir, macros, rtl, exceptions, clocks, constrained,
+sdc, gatesim, mutants, drc, levels and goals. make scan-top on the final netlists passed 112 of 112
+checks, and the top bench's new check that no reset changes during a shift
+passed in every shift.
+
+The func round left 37 of its 605 nets whole; among them are the scan_in
+nets into the lanes (450 um from their buffer to lane 4's pin, 1,355 ps),
+which are neither held nor driven by a port buffer. Why repair_design left
+them was not traced. A run of ``make signoff`` from a clean checkout, whose
+placement sees the views' limit, had every lane data pin within 150 ps on
+placement estimates (signoff_build record).

@@ -26,8 +26,9 @@ PASS does not stand for the current commit: `ime_top_c18` drives 638 lane
 pins over the limit. No top database has been signed off with the current
 constraints. The sixth routed ECO pass (`ime_top_c19a`, top_eco record)
 fails sign-off on slew at 84 lane pins, setup (-48.5 ps at SS, 7
-endpoints) and the spine's clearance (5 nets at 64 nm where 72 nm is
-asked). The closure RTL (8 S-boxes, reset relay tree, result relays,
+endpoints), the spine's clearance (12 M6 spacing violations on 5 nets at
+64 nm where 72 nm is asked) and the comparison with the recorded figures;
+its other 26 checks pass (runs/signoff/ime_top_c19a_run.txt). The closure RTL (8 S-boxes, reset relay tree, result relays,
 scan_out gates) is frozen at abdde22 and passes the bench, the unit
 benches, coverage and mutants.
 
@@ -79,7 +80,7 @@ measured" means no run has produced the figure yet.
 | flat timing across the hierarchy | no violation in either mode at SS and FF | not met. ime_top_c18: functional setup at SS -70.4 ps (TNS -6.5 ns) inside lane 7 behind slow edges at its key pins; functional at FF passes (setup +185.4 ps, hold +6.3 ps); shift hold -275.0 ps SS, -153.3 ps FF inside the lanes. ime_top_c19a (lane-pin split, resets held in shift, scan clock trim): functional setup at SS -95.9 ps (TNS -6.0 ns) inside lane 0 behind the key broadcast; FF passes (+228.2 / +6.3 ps); shift hold -52.6 ps SS, -76.0 ps FF, all at lane D pins that scan_en deselects | top_eco, measurements (ime_top_c18 at 5708ec5; ime_top_c19a at b3cb559) |
 | edge at a lane input pin | 150 ps at SS (the views' max_transition since c58dba5) | ime_top_c18: 638 pins over, worst 1,350.5 ps; ime_top_c19a: 84 pins over by sign-off, worst 1,355.1 ps at lane 4's scan_in[1] (the 12 worst are scan_in pins) | measurements, sign-off of ime_top_c19a, b3cb559 |
 | scan shift, every chain | all chains | 112 of 112 checks pass on the final netlists | top_eco (ime_top_c18), 5708ec5 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on ime_top_c18 with the constraints and views of 4d044e4 (`signoff/pending` empty); not signed off with the current constraints: ime_top_c19a fails electrical (slew at 84 lane pins), slack (setup -48.5 ps at SS) and the spine clearance | top_eco, runs/signoff/ime_top_run.txt, af6926e; build/signoff/c19a_top |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on ime_top_c18 with the constraints and views of 4d044e4 (`signoff/pending` empty); not signed off with the current constraints: ime_top_c19a fails electrical (slew at 84 lane pins), slack (setup -48.5 ps at SS), routing (12 M6 spacing violations beside the spine) and record, 26 checks passing | top_eco, runs/signoff/ime_top_run.txt, af6926e; runs/signoff/ime_top_c19a_run.txt, b3cb559 |
 
 The routed lane of an earlier build (run lane_route) is drawn in
 `runs/ime_lane_routed.png`.
