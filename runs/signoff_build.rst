@@ -13,9 +13,9 @@ script started again on the same inputs resumes at the first stage without
 a stamp. The lane's stages are stamped with a digest of the lane's own
 inputs and the top's with one that leaves out the benches and the sign-off
 configuration, so that a later change to the top alone, or to a bench,
-leaves a finished lane, or a finished build, as it is. A run that spans
-sessions is recorded here with each part's commit and the stages that it
-passed over.
+leaves a finished lane, or a finished build, as it is. A run that is
+stopped and started again is recorded here with each part's commit and the
+stages that it passed over.
 
 Run 1 (cb9a5f4), stopped at the lane's ECO
 ==========================================

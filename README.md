@@ -172,8 +172,8 @@ Release 1.0 has not been made. It needs SIGNOFF PASS at both levels from
 the current constraints, flat timing is open, and the run of `make
 signoff` from a clean checkout (runs/signoff_build.rst) had built the lane
 and was in the top's stages when these records were written. The lane took
-68 min on 8 threads; the top's flow and its two ECO passes take longer than
-the rest of a session, so the run resumes from its stamps in the next one.
+68 min on 8 threads; the top's flow and its two ECO passes take several
+hours more, and a run that stops resumes from its stamps.
 When the release is made, this section will name the release commit and its
 run record under `runs/`.
 
