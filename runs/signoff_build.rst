@@ -82,3 +82,13 @@ were the 16 clock pins, which the tree stage had not yet buffered. The
 placement's repair found 1,475 slew violations and inserted 9,056 buffers
 in 1,788 nets in its first pass (earlier top builds: 1,372 to 1,542 and
 7,537 to 8,890).
+
+The top's global route ended with no overflow on any layer (M6 at 28.2%
+of its resources, M2 at 22.6%). The detailed route started at 23:16:01;
+its first iteration took 21 min and left 28,808 violations (an earlier
+full route of the top left 27,934 after its first iteration and went on to
+0). It was still running when this record was written. The run goes on
+with top-final, the lane's slow-corner figures for the tap balance, two
+passes of the routed ECO stage and the checks; started again on the same
+inputs (``make signoff`` in the same clone after a stop), it passes over
+the stages above.
