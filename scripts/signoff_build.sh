@@ -28,17 +28,20 @@ log=build/signoff_build.log
 mkdir -p "$stamps"
 
 # The lane's stages have a digest of their own, over the files that its
-# build reads (the RTL, the macros, the lane's constraints and flow, the
-# common flow scripts, the floorplan check and the Makefiles), so that a
-# change to the top alone leaves a finished lane as it is.
+# build reads (the lane's RTL files, as flow/common/rtl_files.py lists them
+# for its synthesis, the macros, the lane's constraints and flow, the common
+# flow scripts, the floorplan check and the Makefiles), so that a change to
+# the top alone leaves a finished lane as it is.
 inputs_digest() {
   { git ls-files -z -- "$@" | xargs -0 sha256sum; echo "threads $SIGNOFF_THREADS"; } | sha256sum | cut -d' ' -f1
 }
 digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md')
 top_digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md' ':!tests' ':!tb' ':!model' ':!signoff' ':!.ci')
-lane_digest=$(inputs_digest rtl macros designs 'constraints/ime_lane_*' flow/ime_lane flow/common \
+lane_rtl=$(${PYTHON:-python3} flow/common/rtl_files.py ime_lane --rtl rtl) || lane_rtl=
+# shellcheck disable=SC2086
+lane_digest=$(inputs_digest $lane_rtl macros designs 'constraints/ime_lane_*' flow/ime_lane flow/common \
   scripts/check_floorplan.py Makefile)
-if [ -z "$digest" ] || [ -z "$top_digest" ] || [ -z "$lane_digest" ]; then
+if [ -z "$lane_rtl" ] || [ -z "$digest" ] || [ -z "$top_digest" ] || [ -z "$lane_digest" ]; then
   echo "signoff: the inputs' digest could not be taken" | tee -a "$log"
   exit 1
 fi
