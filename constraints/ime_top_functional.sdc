@@ -98,3 +98,20 @@ set_max_delay 800 -ignore_clock_latency -through $lane_core_resets
 # clocked output budgets, so the assertion path is left to the gate placed at
 # the port.
 set_false_path -from $reset_ports -to [get_ports {req_ready[*] axi_rvalid reg_ack}]
+
+# KEY LOAD
+# The key relay's words (key_relay_cipher_q and key_relay_hash_q, which
+# synthesis names after the key_load_cipher and key_load_hash nets that they
+# drive) feed only the lanes' key copies, which load them only while
+# key_load_valid is 1. The load strobe passes one register more than the
+# words, so the words change only in the cycle after the committed key does,
+# and never in the cycle before a load: the top-level bench asserts this at
+# every clk_core edge (see the specification, Key shadow and commit). Their
+# paths into the lanes therefore have two cycles for setup; hold stays at the
+# launching edge.
+set key_relay [get_cells -quiet {key_load_cipher* key_load_hash*}]
+if {[llength $key_relay] != 192} {
+  error "key load exception: [llength $key_relay] key relay registers found, 192 expected"
+}
+set_multicycle_path 2 -setup -from $key_relay
+set_multicycle_path 1 -hold -from $key_relay

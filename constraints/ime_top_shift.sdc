@@ -44,6 +44,22 @@ set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n rx*_rst_n}]
 # check-shift-inputs proves the fan-out on the layout.
 set_case_analysis 0 [get_ports {rx*_dq[*] rx*_sb[*] req_valid req_lane[*] req_addr[*] req_id[*] req_slot axi_rready}]
 
+# SCAN FLOP DATA PINS IN THE LANES
+# With SE at 1 a scan flop's next state is !SI alone, because the cells'
+# function, (!D * !SE) + (!D * !SI) + (SE * !SI), reduces to !SI. No D pin is
+# sampled in this mode, so where the lanes are read as netlists (flat timing)
+# their D pins' checks against scan_clk, between each lane's clk_core and
+# rx_clk trees, leave this mode. Where a lane is a block no such pin is seen.
+set lane_scan_flops {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *] {
+  if {[string match u_lane* [get_full_name $cell]]} {
+    lappend lane_scan_flops $cell
+  }
+}
+if {[llength $lane_scan_flops]} {
+  set_false_path -to [get_pins -of_objects $lane_scan_flops -filter "lib_pin_name == D"]
+}
+
 set shift_outputs [get_ports {req_ready[*] axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast
   reg_ack reg_rdata[*] irq}]
 set_output_delay {*}$scan_arrival -max 2000 $shift_outputs

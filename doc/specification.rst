@@ -503,10 +503,19 @@ cfg_clk and are acknowledged at once. A write to COMMIT moves the whole shadow
 - The core then copies the shadow into its committed-key register, loads it
   into every lane's key copy for that slot, sets the slot's valid bit and
   acknowledges.
-- The key load crosses the lane row through one register stage, so every lane
-  loads the key two cycles after the commit is applied. A request accepted
-  after the commit passes at least four registers before it reaches a lane, so
-  it always finds the new key there.
+- The key words cross the lane row through one register stage and the load
+  strobe through two, so every lane loads the key three cycles after the
+  commit is applied, from words that have stood at its pins for a whole cycle.
+  A request accepted after the commit passes at least four registers before it
+  reaches a lane, and it is accepted no earlier than the edge at which the
+  lanes load the key, because req_ready follows the pending commit through two
+  registers. It therefore always finds the new key there.
+- The relay's key words change only in the cycle after the committed key does,
+  and never in the cycle before a load. Their paths into the lanes therefore
+  have two clk_core cycles for setup (a multicycle exception, with hold at the
+  launching edge). An assertion beside the relay in the RTL checks at every
+  edge of every bench run that the words did not change in the cycle before a
+  load.
 - Requests accepted before the commit is applied use the old key and those
   accepted after it use the new key. No line uses a mix.
 - The shadow does not change while a commit is pending, because the port
@@ -1541,3 +1550,9 @@ on it. The changes are:
 - The lanes' done and result reports pass the result relays
   (``ime_result_relay``). The release latency grows by one cycle, and a
   returned credit opens its lane one cycle later than before.
+
+The closure of the key broadcast changes the top's RTL once more. The key
+load strobe passes one register more than the key words (see `Key shadow and
+commit`_), so the 192 key wires along the 1.3 mm lane row are timed over two
+cycles. On it the top-level bench passes all 12 runs (release latency 19
+cycles, line cycles 100, 8 S-boxes). The lane's RTL is unchanged.

@@ -883,12 +883,16 @@ module ime_top (
   );
 
   // KEY LOAD RELAY
-  // The committed key crosses the whole lane row, so it is registered once on
-  // the way and every lane loads it a cycle later. New requests for the slot
-  // reach a lane several cycles after the commit, well behind the key. The
-  // key words are non-scan key material like their source.
+  // The key crosses the whole lane row, so it is registered once on the way.
+  // The load strobe takes one register more, so the lanes load words that
+  // have stood at their pins for a whole cycle, three cycles after the commit
+  // is applied, and the words' paths into the lanes have two cycles (see the
+  // check below). Requests for the slot reach a lane several cycles later
+  // still. The key words are non-scan key material like their source.
   logic         load_relay_valid_q;
   logic         load_relay_slot_q;
+  logic         load_apply_valid_q;
+  logic         load_apply_slot_q;
   logic [127:0] key_relay_cipher_q;
   logic [63:0]  key_relay_hash_q;
 
@@ -896,9 +900,13 @@ module ime_top (
     if (!region_reset_n[REGION_REGISTERS]) begin
       load_relay_valid_q <= 1'b0;
       load_relay_slot_q  <= 1'b0;
+      load_apply_valid_q <= 1'b0;
+      load_apply_slot_q  <= 1'b0;
     end else begin
       load_relay_valid_q <= commit_load_valid;
       load_relay_slot_q  <= commit_load_slot;
+      load_apply_valid_q <= load_relay_valid_q;
+      load_apply_slot_q  <= load_relay_slot_q;
     end
   end
 
@@ -912,8 +920,22 @@ module ime_top (
     end
   end
 
-  assign key_load_valid  = load_relay_valid_q;
-  assign key_load_slot   = load_relay_slot_q;
+  // KEY LOAD CHECK
+  // The key words' two-cycle exception rests on this assertion. Synthesis
+  // drops the assertion, and with it the copy of the words that it reads.
+  logic [191:0] key_relay_before;
+
+  always_ff @(posedge core_clock) begin
+    key_relay_before <= {key_relay_cipher_q, key_relay_hash_q};
+  end
+
+  always @(posedge core_clock) begin
+    if (load_apply_valid_q)
+      key_load_stable: assert ({key_relay_cipher_q, key_relay_hash_q} == key_relay_before);
+  end
+
+  assign key_load_valid  = load_apply_valid_q;
+  assign key_load_slot   = load_apply_slot_q;
   assign key_load_cipher = key_relay_cipher_q;
   assign key_load_hash   = key_relay_hash_q;
 
