@@ -32,8 +32,12 @@ proc stripped_nets {strip_list} {
 # The nets that it names go into 5_2_route_eco_clear.txt, lose their wires
 # and are drawn again under the clearance rule (eco_clear, below) in a
 # session of their own on the routed database (ECO_STEP route_clear), for at
-# most ECO_CLEAR_ROUNDS rounds (2 by default). A net still named after the
-# last round fails the stage.
+# most ECO_CLEAR_ROUNDS rounds (2 by default). On the sixth pass of the
+# spine build such a round held at 2 M6 violations for about 20 iterations,
+# so a round stops after ECO_CLEAR_ITERATIONS (20), and one that ends with
+# violations writes no database. The stage then goes on with the route
+# step's database and a warning, and the nets still named fail sign-off's
+# routing check and make spine-clearance.
 proc spine_clearance {results round} {
   set report $::env(REPORTS_DIR)/5_2_route_clearance_$round.rpt
   set named $results/5_2_route_clearance_$round.txt
@@ -61,7 +65,8 @@ proc spine_clearance_rounds {results} {
       return
     }
     if {$round > $rounds} {
-      utl::error FLW 970 "[llength $names] nets still come too near the spine after $rounds clearance rounds: [lrange $names 0 9]"
+      utl::warn FLW 970 "[llength $names] nets still come too near the spine after $rounds clearance rounds: [lrange $names 0 9]"
+      return
     }
     set f [open $clear_list a]
     puts $f [join $names "\n"]
@@ -76,6 +81,10 @@ proc spine_clearance_rounds {results} {
       utl::error FLW 972 "Clearance round $round stopped: $message"
     }
     utl::info FLW 973 "Clearance round $round took [expr {([clock seconds] - $started) / 60}] min."
+    if {[file exists $results/5_2_route_clear_unfinished.txt]} {
+      utl::warn FLW 975 "Clearance round $round ended with routing violations and wrote no database; [llength $names] nets stay too near the spine: [lrange $names 0 9]"
+      return
+    }
   }
 }
 
@@ -253,8 +262,15 @@ if {$step in {route_attempt route_clear}} {
   utl::info FLW 966 "$cleared of the nets to be drawn were named by the spine clearance check and take the clearance rule."
   set_routing_layers -signal M2-M7 -clock M4-M7
 
+  set iterations {}
+  if {$step eq "route_clear"} {
+    file delete $results/5_2_route_clear_unfinished.txt
+    set iterations [list -droute_end_iter [expr {[info exists ::env(ECO_CLEAR_ITERATIONS)] ? $::env(ECO_CLEAR_ITERATIONS) : 20}]]
+  }
+  set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+  file delete $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$iterations} message]
   set log [utl::teeStringEnd]
   if {$failed} {
     # The error itself carries only its number (DRT-1231), so the pins are
@@ -280,6 +296,18 @@ if {$step in {route_attempt route_clear}} {
     }
     close $f
     error $message
+  }
+  if {$step eq "route_clear" && [file exists $drc_report]} {
+    set f [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $f]]
+    close $f
+    if {$violations > 0} {
+      set f [open $results/5_2_route_clear_unfinished.txt w]
+      puts $f $violations
+      close $f
+      utl::warn FLW 976 "The clearance round ends with $violations routing violations; the routed database stays as it was."
+      exit
+    }
   }
   check_antennas
   write_db $results/5_2_route.odb
