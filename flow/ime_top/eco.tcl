@@ -225,6 +225,41 @@ if {$step in {route_attempt route_clear}} {
     [$rule getLayerRule [$tech findLayer $name]] setSpacing $spacing
     utl::info FLW 961 "ECO-routed nets keep [expr {$spacing / double([$block getDbUnitsPerMicron])}] um from other wires on $name."
   }
+  # SPINE DRAWN AGAIN
+  # Since the router reads a routed spine's wires at the default width, the
+  # spine's nets lose their wires in every attempt and are drawn again from
+  # their guides, as the flow's route draws them, so that the router sees the
+  # rule's width beside every net that it draws. A spine without guides
+  # keeps its wires. The clearance rule above stays for nets that the check
+  # still names.
+  set spine_names {}
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr ne "NULL" && [$ndr getName] eq "clock_spine"} {
+      dict set spine_names [$net getName] $net
+    }
+  }
+  set guided {}
+  set f [open $results/5_2_route_eco.guide]
+  set previous ""
+  while {[gets $f line] >= 0} {
+    if {$line eq "(" && [dict exists $spine_names $previous]} {
+      dict set guided $previous 1
+    }
+    set previous $line
+  }
+  close $f
+  if {[dict size $spine_names] == 0 || [dict size $guided] != [dict size $spine_names]} {
+    utl::warn FLW 977 "ECO route: [dict size $guided] of [dict size $spine_names] spine nets have guides, so the spine keeps its wires."
+  } else {
+    dict for {name net} $spine_names {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 978 "The [dict size $spine_names] spine nets are drawn again from their guides."
+  }
+
   set unrouted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
