@@ -398,3 +398,108 @@ of branches (``--only gatesim,coverage``, work tree on top of ba61a42 with
 the same RTL and bench). The top's sign-off
 checks that run this bench (bench, gatesim, coverage, mutants) were not run
 again.
+
+Entry 61 without its predecessor
+================================
+
+The mutants check of sign-off 1.6d left mutant 28 without a test. It changes
+the entry table update of ``rtl/ime_scoreboard.sv`` at line 460, for the
+pending bit of entry 61 only. In the mutated netlist the select of that bit's
+allocation arm is ``alloc_hit[61]`` XOR the mutant's enable. Under the mutant,
+entry 61 therefore loads the allocation's pending value in every cycle in
+which nothing is allocated to it, and the cycle that does allocate it leaves
+the bit as it was.
+
+The allocation's pending value is formed in every cycle, valid allocation or
+not, from the tail of the ID in the intake's claim register. That ID follows
+req_id two cycles later, also while req_valid is 0. The line in entry 61 thus
+waits for its predecessor only while req_id happens to carry an ID that has a
+line not yet chosen. Otherwise it is eligible as soon as it is done and can
+leave ahead of older lines of its ID. We read from the netlist that a req_id
+held on such an ID would keep the line from being chosen at all. No run was
+made of that case, because the bench drives a random payload while it offers
+nothing.
+
+The intake takes the lowest free entry, so entry 61 is in use only while
+entries 0 to 60 are held, that is with 62 lines holding entries at once.
+Lines return within 200 ns and a lane takes one line per 100 cycles. With
+axi_rready high an entry is therefore freed within a few hundred cycles of its
+acceptance, far fewer than 62 entries are held at once, and entry 61 is
+reached only with axi_rready held low. The one earlier phase that fills the scoreboard
+(random run, every entry taken) spreads its lines over all 64 IDs, and its
+replay under the mutant passed.
+
+New phase of the ordering run
+-----------------------------
+
+The ordering run now ends with a phase in which every entry holds a line of a
+chain:
+
+- With axi_rready held low, 67 lines of four IDs are offered, eight lanes in
+  turn, and the ID moves by one lane in each round. The output stage holds
+  three read-out lines, so up to 67 requests are accepted (*Pingo-IME
+  interface*, section Request bus), and the phase fails unless 64 to 67 lines
+  are open once acceptance stops. In every run we made, all 67 were.
+- A lane's first beat comes 170 ns after acceptance on lane 0 and 7 ns sooner
+  on each higher lane, so lines overtake older lines of their ID at the pins.
+  The phase counts them and fails if there are none. There were 32.
+- axi_rready is then held high. Every burst must be the oldest open line of its
+  ID (*Pingo-IME interface*, sections Read data and Where requests meet), and
+  every line must be answered once.
+- The port moves one line every four cycles (*Pingo-IME specification*,
+  section Release). The phase allows twice that for each of its lines, plus
+  200 ns and the 20-cycle release latency, 756 cycles in all, and fails on a
+  hang past that bound. On the clean RTL the 67 lines left in 268 cycles.
+
+The phase adds 1.9 us of simulated time to the ordering run (13.4 us before,
+15.3 us after).
+
+Replay and bench time
+---------------------
+
+We replayed the bench on the mutated netlist of that check, built as the
+check builds it (``--x-initial unique``, ``-DFUNCTIONAL``, the check's cell
+models, the mutated ``ime_top`` in place of ``rtl/ime_top.sv``, the work tree's
+bench). Each run was started as the check starts it, ``+verilator+seed+1
++verilator+rand+reset+1 +test=T +seed=S +period_ns=1 +signoff_mutant=N``
+with a 48 s CPU limit, where N = 150 switches no mutant on. All of it was done
+on the work tree on top of commit 5073ab8, whose RTL and bench files are those
+of 2530d49.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Build and mutant
+     - Result
+   * - replay, mutant 28
+     - ordering run fails, 11 pass. The first errors, 17 cycles after
+       axi_rready rises, include ``line 785 (lane 1) of ID 47 returned ahead of
+       line 721 (lane 1), 800 cycles older``. The lines of ID 47 after it
+       then return one place late.
+   * - replay, no mutant
+     - all 12 runs pass
+   * - replay, ordering run with seeds 1, 2 and 4 to 9
+     - fails under mutant 28 with every seed, passes with every seed with no
+       mutant
+   * - RTL, ``make -f tests/bench.mk bench BENCH_THREADS=4``
+     - all 12 runs pass, in 25.25 s, 25.69 s and 25.50 s together in three
+       runs (release latency 19 cycles, line cycles 100)
+
+The same bench command on the work tree on top of 2530d49 without the phase
+took 30.13 s in one run. The machine is shared with a long place-and-route
+run, so wall times vary by more than the phase costs, and the simulated time
+above is the better measure of it. The whole bench stays under the
+sign-off's 40 s.
+
+Two limits of the phase remain:
+
+- Which entry a line takes is not given at the ports. Whatever the order of
+  allocation, the phase puts a line with unchosen older lines of its ID into
+  every entry except those holding the first line of an ID or one of the few
+  lines chosen before axi_rready rises. That the line in entry 61 is deep in
+  its chain follows from the intake's lowest-free choice.
+- The mutant shows only while req_id carries an ID with no line waiting for
+  choice, which the bench's random idle payload gives most of the time.
+
+The sign-off mutants check itself was not run again with the new bench.

@@ -1788,6 +1788,74 @@ module ime_tb;
     offer_traffic(10, IDS);
     wait_idle();
     ready_policy = READY_ALWAYS;
+
+    run_full_chains();
+  endtask
+
+  // EVERY ENTRY IN CHAINS
+  // With axi_rready held low, lines of four IDs take every scoreboard entry and the output stage's
+  // three lines. Each ID runs over all lanes and the higher lanes return sooner, so most lines are
+  // ready before an older line of their ID. Whatever entry a line holds, it must then leave after
+  // every older line of its ID once axi_rready rises.
+  task automatic run_full_chains();
+    line_record lines [$];
+    line_record line;
+    logic [5:0] ids [4];
+    logic [5:0] id;
+    real newest_tag;
+    int ready_early;
+    int open;
+    int start;
+    int limit;
+
+    id = 6'($urandom);
+    foreach (ids[index])
+      ids[index] = id + 6'(16 * index);
+
+    // fill with axi_rready low
+    ready_policy = READY_HOLD_LOW;
+    for (int count = 0; count < ENTRIES + RELEASE_SLACK; count++) begin
+      line = offer_line(count % LANES, ids[(count / LANES + count) % 4], 1'($urandom));
+      line.delay = delay_scale * (FIRST_BEAT_MAX - 7.0 * real'(count % LANES));
+      lines.push_back(line);
+    end
+    wait_accepting_stops();
+    open = lines_open();
+    note($sformatf("%0d lines of IDs %0d, %0d, %0d and %0d open with axi_rready held low", open, ids[0],
+                   ids[1], ids[2], ids[3]));
+    if (open < ENTRIES || open > ENTRIES + RELEASE_SLACK)
+      fail($sformatf("%0d lines accepted with axi_rready held low, %0d entries", open, ENTRIES));
+
+    // lines ready before an older line of their ID
+    ready_early = 0;
+    foreach (ids[index]) begin
+      newest_tag = 0.0;
+      for (int position = 0; position < id_queue[ids[index]].size(); position++) begin
+        line = id_queue[ids[index]][position];
+        if (line.state != STATE_SENT)
+          continue;
+        if (line.tag_time < newest_tag)
+          ready_early++;
+        else
+          newest_tag = line.tag_time;
+      end
+    end
+    note($sformatf("%0d lines ready before an older line of their ID", ready_early));
+    if (ready_early == 0)
+      fail("no line ready before an older line of its ID");
+
+    // The port moves one line every four cycles. The bound doubles that for every line of the phase
+    // and adds a return time for lines still waiting for an entry.
+    limit = 8 * lines.size() + round_up(LAST_BEAT_MAX / core_period) + LATENCY_LIMIT;
+    start = core_cycle;
+    ready_policy = READY_ALWAYS;
+    wait_idle(limit);
+    note($sformatf("%0d lines of four IDs released in %0d cycles, bound %0d", lines.size(),
+                   core_cycle - start, limit));
+    foreach (lines[index])
+      if (lines[index].state != STATE_ANSWERED)
+        fail($sformatf("line %0d (lane %0d, ID %0d) of a full scoreboard not answered", lines[index].serial,
+                       lines[index].lane, lines[index].id));
   endtask
 
   // FAILURES
