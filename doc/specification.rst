@@ -1022,6 +1022,14 @@ flops are on no chain. The shift-mode constraints therefore hold the resets
 at one value (released), and the scan shift simulation checks in every shift
 that no reset changes.
 
+With scan_en at 1 a scan flop's next state depends on its SI pin alone (the
+kit's function, (!D * !SE) + (!D * !SI) + (SE * !SI), reduces to !SI), so no
+D pin is sampled while the tester shifts. Inside a lane the chains run
+between the clk_core and rx_clk trees on scan_clk, and the lanes' D pins are
+therefore left out of the shift checks where the lanes are read as netlists
+(flat timing). Where a lane is a block its D pins are not seen at the top,
+and the top's own D pins keep their checks.
+
 The DR-8 fix rests on the order of the test program. Nothing in the block
 forces the resets when test_mode rises, so a tester that raises test_mode
 without asserting the resets first can shift out the keystream, hash state
