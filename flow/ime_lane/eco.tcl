@@ -125,6 +125,18 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/ime_lane_$mode.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# CLOCK GATES IN SHIFT
+# OpenSTA passes no clock edge through a clock gate whose SE it holds at 1,
+# so with scan_en held the keystream store's registers go untimed here, while
+# sign-off times them: after the shift round of a clean-checkout rebuild,
+# sign-off read -0.2 ps of hold at FF on a chain link launched behind such a
+# gate. The shift round therefore leaves scan_en free, as the flow's
+# constraints do, and times the D and SI paths together, with scan_clk
+# through every gate.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -signal M2-M6 -clock M4-M6
 
