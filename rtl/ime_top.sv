@@ -921,16 +921,21 @@ module ime_top (
   end
 
   // KEY LOAD CHECK
-  // The key words' two-cycle exception rests on this assertion. Synthesis
-  // drops the assertion, and with it the copy of the words that it reads.
+  // The key words' two-cycle exception rests on this assertion. It starts at
+  // the first edge that finds the relay in reset, because a simulation may
+  // start from any register state. Synthesis drops the assertion, and with
+  // it the registers that only it reads.
   logic [191:0] key_relay_before;
+  logic         key_check_armed = 1'b0;
 
   always_ff @(posedge core_clock) begin
     key_relay_before <= {key_relay_cipher_q, key_relay_hash_q};
+    if (!region_reset_n[REGION_REGISTERS])
+      key_check_armed <= 1'b1;
   end
 
   always @(posedge core_clock) begin
-    if (load_apply_valid_q)
+    if (key_check_armed && load_apply_valid_q)
       key_load_stable: assert ({key_relay_cipher_q, key_relay_hash_q} == key_relay_before);
   end
 
