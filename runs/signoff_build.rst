@@ -92,3 +92,99 @@ with top-final, the lane's slow-corner figures for the tap balance, two
 passes of the routed ECO stage and the checks; started again on the same
 inputs (``make signoff`` in the same clone after a stop), it passes over
 the stages above.
+
+Run 3 (b6797cd lane, 5bd1b2c top)
+=================================
+
+The build folder of run 2 was lost before that run ended, so run 3 started
+again from an empty folder, in a fresh clone, on 12 threads
+(``make signoff SIGNOFF_THREADS=12``), on 2026-12-28 at 00:27 UTC. Since
+b6797cd the lane's digest covers only the lane's own RTL files, so the top's
+RTL changes that followed (the key broadcast over two cycles, 425d9c2, and
+the ECO's spine and clearance changes, 2530d49 and 5073ab8) were pulled into
+the clone once the lane's views were written, and the script, started again,
+passed over every lane stage (the lane's digest was the same) and began at
+the top's synthesis.
+
+=====================  ==========  =====
+stage                  started     s
+=====================  ==========  =====
+lane-synth-floorplan   00:27:19    380
+lane-place             00:33:39    535
+lane-check             00:42:34    3
+lane-cts               00:42:37    182
+lane-grt               00:45:39    366
+lane-route             00:51:45    1,954
+lane-final             01:24:19    213
+lane-eco (shift)       01:27:52    1,924
+lane-final             01:59:56    208
+lane-abstract          02:03:24    100
+top-synth-floorplan    02:05:19    295
+top-place              02:10:14    2,076
+top-check              02:44:50    12
+top-cts                02:45:02    2,011
+top-grt                03:18:33    1,749, failed
+=====================  ==========  =====
+
+The lane took 96 min on 12 threads, against 68 min on 8 in run 2: benches,
+the mutants check, a CI rehearsal and a lane sign-off ran beside it, and
+the routing stages gained nothing from the extra threads. Its shift round
+stopped twice with DRT-1231 on the same pins as in run 2 and routed on its
+third attempt (18 hold buffers).
+
+The top's floorplan read the new key load exception with its 192 relay
+registers matched. On the placed database (placement estimates, func mode,
+SS, flow/ime_top/report_stage.tcl) the worst clk_core setup slack was
+-24.2 ps, into the scoreboard (TNS -464.0 ps), with every hold check met;
+no key path was among the worst.
+
+The top's global route itself ended with no overflow (M6 at 27.5% of its
+resources, M2 at 22.4%, 1,300,708 um of wire). The repair that follows it
+on the global routes' parasitics (flow/ime_top/post_grt.tcl) then stopped
+the stage, 52,000 of 64,000 nets into repair_design:
+
+::
+
+    [ERROR GRT-0183] Net u_release_path/net36066: heap underflow during 3D maze routing.
+    Error: global_route.tcl, 121 GRT-0183
+
+The net is one that the repair had just made, and the error comes from the
+global router's incremental pass inside the repair. The same error is a
+known fault of the installed OpenROAD's global router (OpenROAD issues
+#10273 and #10156, fixed upstream after this release by recovering the
+edge instead of stopping). No earlier run record names it, and run 2's global
+route stage on the constraints before the key load exception included.
+The run ended there, and its folder was kept for the records below.
+
+Sign-off of run 3's lane
+------------------------
+
+``signoff run signoff/ime_lane.toml -j 4`` on run 3's lane (excerpt in
+runs/signoff/ime_lane_run3.txt) ended in SIGNOFF FAIL with 25 checks
+passing. Two checks failed, each for a cause now fixed in the sources but
+not yet run again end to end:
+
+- slack: hold in shift mode at FF, -0.2 ps (-0.000182 ns) on one chain link
+  launched by a keystream store register behind a clock gate, with a 14 ps
+  hold buffer on it. OpenSTA passes no clock edge through a clock gate whose
+  SE it holds at 1, so the lane ECO's shift round, which read the shift
+  constraints with scan_en held, left those registers untimed, while
+  sign-off times them. Run on this lane's routing, the round found no hold
+  violation with scan_en held and 31 endpoints within its 5 ps margin with
+  scan_en left free. The round leaves it free since 510467e.
+- gatesim: every run failed from the random starts (seeds 2 and 3) on the
+  key load assertion, which fired before reset had acted. The assertion
+  starts at the first edge that finds the key relay in reset since 40c5c78.
+  Replayed on that check's own build with the new RTL, the random, overflow
+  and key_commit runs pass from seeds 2 and 3.
+
+The lane's figures in that run: setup slack 0 ns, hold -0.000182 ns, die
+10,027 um², 32,075 synthesized cells, 17 exceptions, and the record check
+passed.
+
+Run 4 (40c5c78)
+===============
+
+Started 2026-12-28 at 03:42 UTC in a fresh clone and an empty build folder,
+on 8 threads, with the lane ECO's clock gate change and the key check's reset
+guard. It was building the lane when these records were written.
