@@ -152,8 +152,8 @@ The net is one that the repair had just made, and the error comes from the
 global router's incremental pass inside the repair. The same error is a
 known fault of the installed OpenROAD's global router (OpenROAD issues
 #10273 and #10156, fixed upstream after this release by recovering the
-edge instead of stopping). No earlier run record names it, and run 2's global
-route stage on the constraints before the key load exception included.
+edge instead of stopping). No earlier run record names it. Run 2's global
+route stage, on the constraints before the key load exception, ended well.
 The run ended there, and its folder was kept for the records below.
 
 Sign-off of run 3's lane

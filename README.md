@@ -15,28 +15,36 @@ notes for the chip team are there too.
 
 ## Status
 
-The lane is signed off at the specified targets: its recording sign-off
-run on the closure build ends in SIGNOFF PASS (27 checks). The top's
-recording run on build `ime_top_c18` ended in SIGNOFF PASS (29 checks,
-`runs/signoff/ime_top_run.txt`) with the constraints and views of 4d044e4.
-Since c58dba5 the lane's views carry the specification's 150 ps limit on
-the edge at every lane input pin (flat timing had shown that sign-off missed
-slow edges there) and the shift constraints hold the resets static, so that
-PASS does not stand for the current commit: `ime_top_c18` drives 638 lane
-pins over the limit. No top database has been signed off with the current
-constraints. The sixth routed ECO pass (`ime_top_c19a`, top_eco record)
-fails sign-off on slew at 84 lane pins, setup (-48.5 ps at SS, 7
-endpoints), the spine's clearance (12 M6 spacing violations on 5 nets at
-64 nm where 72 nm is asked) and the comparison with the recorded figures;
-its other 26 checks pass (runs/signoff/ime_top_c19a_run.txt). The closure RTL (8 S-boxes, reset relay tree, result relays,
-scan_out gates) is frozen at abdde22 and passes the bench, the unit
-benches, coverage and mutants.
+Not signed off. The lane's recording sign-off run on the closure build
+ended in SIGNOFF PASS (27 checks), and the top's recording run on build
+`ime_top_c18` in SIGNOFF PASS (29 checks, `runs/signoff/ime_top_run.txt`),
+but both stand only for the sources of their time: the top's for the
+constraints and views of 4d044e4. Since then the lane's views carry the
+150 ps limit on the edge at every lane input pin, the shift constraints hold
+the resets static, and the key broadcast is timed over two cycles (below).
+No top database has been built and signed off on the current sources.
 
-Not closed: flat timing across the hierarchy in both modes, sign-off of a
-top built with the current constraints, and `make signoff` from a clean
-checkout, whose run has built the lane and was building the top when the
-records were last written (runs/signoff_build.rst); release 1.0 has not
-been made (see "Closed and open").
+The key broadcast had resisted every physical fix: the relay's 192 key
+wires run the 1.3 mm lane row in one cycle, and the sixth ECO pass
+(`ime_top_c19a`) still failed setup there by -48.5 ps at SS (flat timing
+-95.9 ps). Since 425d9c2 the lanes' load strobe passes one register more
+than the key words, so the words have stood at the lane pins for a cycle
+when a lane loads them. Their paths carry a two-cycle setup exception, which
+an assertion in the RTL checks at every clk_core edge of every bench run
+(seen failing in all 12 runs with the strobe moved back one stage). The
+bench passes all 12 runs on 40c5c78, the sign-off tool's coverage and
+mutants checks passed on the work tree of 425d9c2, and a new phase of the
+ordering run catches the one survivor of that mutants run that a port can
+show (coverage record).
+
+`make signoff` from a clean checkout has not yet run to its end. Run 3
+(runs/signoff_build.rst) built the lane, whose sign-off failed on two causes
+fixed since (a -0.2 ps hold miss behind a clock gate that the lane ECO did
+not time, and the key check firing before reset in gate-level simulation),
+and stopped at the top's global route on GRT-0183, a known fault of the
+installed OpenROAD's global router. Run 4, on 40c5c78, was building the lane
+when these records were written. Release 1.0 has not been made (see
+"Closed and open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
 
@@ -56,7 +64,7 @@ measured" means no run has produced the figure yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup 0 at the lockup latches, hold +2.4 ps) | lane closure record, runs/signoff/ime_lane_run.txt, bf81233 |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the closure build (setup 0 at the lockup latches, hold +2.4 ps); the lane of `make signoff` run 3: SIGNOFF FAIL, 25 checks passing, slack (hold -0.2 ps in shift at FF) and gatesim (the key check before reset), both causes fixed since (510467e, 40c5c78) and not yet run again | lane closure record, runs/signoff/ime_lane_run.txt, bf81233; signoff_build record, runs/signoff/ime_lane_run3.txt, b6797cd |
 | lane die | 10,650 um² | 140.67 x 71.28 um = 10,027 um², core 138.51 x 69.12 um | lane closure record, 5578dd4 |
 | lane cells | about 33,000 planned (8 S-boxes) | 32,075 synthesized | lane closure record, abdde22 |
 | clk_core insertion, lane | 180 ps budget | 178.6 ps at SS, 111.6 ps at FF, routed and extracted, before the ECO round | lane closure record, 5578dd4 |
@@ -127,35 +135,35 @@ each lane's scan_clk delay chain, which took the spread of scan_clk over
 top and lanes in shift mode from 401.6 to 187.2 ps at SS; the lane's ECO
 route in attempts after DRT-1231; `make signoff` resuming from stamps.
 
+Added since, not yet run on a routed top: the key broadcast over two
+cycles (425d9c2), with its assertion and exception; the lanes' scan flop D
+pins out of the shift checks in flat timing, since SE deselects them
+(their cells' function reduces to SI); the spine drawn again in every ECO
+route attempt and clearance round, since the router reads an already routed
+spine at the default width (5073ab8); a clearance round bounded to 20
+iterations that writes no database when it ends with violations
+(2530d49); the lane ECO's shift round with scan_en free, so that it times
+the registers behind the keystream store's clock gates (510467e).
+
 Open:
 
-- Functional setup into the lanes behind the key broadcast. The key
-  registers drive their 192 bits across the lane row to every lane in one cycle.
-  On ime_top_c18 slow edges at the lane pins (638 pins over 150 ps at SS)
-  cost the lanes' first cells delay that sign-off did not see: flat timing
-  -70.4 ps. The sixth pass split those nets at 100 um: 83 pins stay over
-  the limit (the scan_in pins, whose nets the split left whole, and a few
-  key pins), and the buffers added along the still resistive wires made
-  the paths slower: sign-off -48.5 ps at SS (7 endpoints), flat -95.9 ps.
-  The next steps are the views' limit seen from placement on (the run of
-  `make signoff` below), and a register stage or a proven multicycle on
-  the key broadcast if that does not close it.
-- Flat timing in shift mode: -52.6 ps at SS and -76.0 ps at FF on
-  ime_top_c19a, all at D pins between a lane's core and receive registers,
-  which scan_en deselects in shift mode. The lane's scan_clk pin and its
-  clk_core pin reach those registers by different trees; the trim, set at
-  SS from the views' insertion figures, leaves misses from core to receive
-  registers at SS and from receive to core registers at FF. The lane's own
-  constraints put one clock on both pins with no skew, and its views carry
-  none of these paths.
-- The spine clearance: on the sixth pass the check named 5 nets at 64 nm
-  from the spine; the clearance round drew them under the wider rule and
-  held at 2 M6 violations for about 20 iterations, until the machine's
-  memory ran out beside other runs and the router was ended. No routed
-  database of the sixth pass has both the clearance and no violation.
-- `make signoff` from a clean checkout: its run (runs/signoff_build.rst)
-  built the lane in 68 min and was in the top's stages when these records
-  were written; it resumes from its stamps on the same inputs.
+- No top database has been built and signed off on the current sources, so
+  the fixes above are unmeasured there: setup into the lanes behind the key
+  broadcast (-48.5 ps by sign-off and -95.9 ps flat on ime_top_c19a, before
+  the two-cycle exception), slew at 84 lane pins on ime_top_c19a (the
+  scan_in nets, which that pass's func round left whole; a clean-checkout
+  placement had every lane data pin within 150 ps), the spine clearance,
+  and flat timing in shift mode (-52.6 ps at SS and -76.0 ps at FF on
+  ime_top_c19a, all at lane D pins that scan_en deselects).
+- `make signoff` from a clean checkout (runs/signoff_build.rst): run 3
+  stopped at the top's global route on GRT-0183 (heap underflow in the
+  global router's incremental pass during the repair on the global routes),
+  a known fault of the installed OpenROAD that no earlier run record names;
+  if run 4 meets it too, the repair on the global routes needs a way round
+  it. Run 4 was building the lane when these records were written.
+- The lane signed off on the closure build, but the lane of run 3 failed
+  its sign-off on two causes fixed since, and no lane built from the
+  current sources has been signed off.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
@@ -168,12 +176,12 @@ Open:
 
 Release 1.0 has not been made. It needs SIGNOFF PASS at both levels from
 `make signoff` on a clean checkout, the project's scripts passing, and
-`signoff run ... --release` at each level. The top is not signed off with
-the current constraints, flat timing is open, and the run of `make
-signoff` from a clean checkout (runs/signoff_build.rst) had built the lane
-and was in the top's stages when these records were written. The lane took
-68 min on 8 threads; the top's flow and its two ECO passes take several
-hours more, and a run that stops resumes from its stamps.
+`signoff run ... --release` at each level. No level built from the current
+sources is signed off, flat timing is unmeasured on them, and no run of
+`make signoff` has reached its end (runs/signoff_build.rst). The lane takes
+68 to 96 min, the top's flow to its global route about 1.5 hours, and its
+detailed route and two ECO passes several hours more; a run that stops
+resumes from its stamps.
 When the release is made, this section will name the release commit and its
 run record under `runs/`.
 
@@ -195,7 +203,7 @@ Verilog, Python 3 with pytest, and rumur for the protocol models.
 | `make unit` | the unit benches |
 | `make lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-abstract` | the lane from synthesis to GDS and its views (`LANE_VIEW_SOURCE=6_final`) |
 | `make top-floorplan top-place top-check top-cts top-grt top-route top-final` | the top, which reads the lane's views from `build/flow/ime_lane/views`; `top-check` holds the top's floorplan (keep-out on every layer, macro orientation, pin sides, channels, port buffers, routing layers) and runs in `make signoff`, not in CI, because a top floorplan needs the top's synthesis and the lane's views |
-| `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route and its spine clearance rounds (nets that the clearance check names are drawn again under a wider spacing beside the spine); it reads the lane's spread from `make measure-lane CORNER=slow` |
+| `make top-eco` | the routed ECO stage of the top, before `top-final`: the tap balance (spine buffers to SLVT, delay after early branches), then a repair round (long clock wires, slew, hold) in shift and in func mode, each on the extracted parasitics of the routing (`ECO_SPEF`), then one detailed route, which draws the spine again with the nets it routes, and its spine clearance rounds (nets that the clearance check names are drawn again under a wider spacing beside the spine; a round that ends with routing violations keeps the route's database, and the nets still named fail the checks); it reads the lane's spread from `make measure-lane CORNER=slow` |
 | `make top-eco-vt` | a threshold-only ECO on the routed top for the last setup misses (no cell moves, no wire changes), then fill; it stops on any change other than a threshold swap |
 | `make top-eco-wire ECO_WIRE_EDITS=FILE` | nets drawn again on the routed top by a committed edit list (under `flow/ime_top/eco_wire/`), for a last violation that the router reports clean; each statement to be removed must be in the routing, so a list made for one database cannot change another; then fill |
 | `make top-fill` | fill and the route stage's outputs after a route step of `top-eco` run on its own |
