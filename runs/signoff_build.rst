@@ -150,9 +150,10 @@ the stage, 52,000 of 64,000 nets into repair_design:
 
 The net is one that the repair had just made, and the error comes from the
 global router's incremental pass inside the repair. The same error is a
-known fault of the installed OpenROAD's global router (OpenROAD issues
-#10273 and #10156, fixed upstream after this release by recovering the
-edge instead of stopping). No earlier run record names it. Run 2's global
+known fault of the installed OpenROAD's global router, reported to the
+OpenROAD project as "GRT: heap underflow during 3D maze routing" and
+"Underflow error after antenna repair", and fixed there after this release
+(the router now recovers the edge instead of stopping). No earlier run record names it. Run 2's global
 route stage, on the constraints before the key load exception, ended well.
 The run ended there, and its folder was kept for the records below.
 
