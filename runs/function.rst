@@ -51,3 +51,26 @@ Murphi models
 =============
 
 See the specification, section Model checking.
+
+Key load check
+==============
+
+The key words' two-cycle exception rests on the assertion ``key_load_stable``
+beside the key relay in ``rtl/ime_top.sv``: at every clk_core edge at which
+the lanes load a key, the words must equal those of the edge before. It
+runs in every bench run, and from the first edge that finds the relay in
+reset, since gate-level simulation starts from random register states.
+
+We saw it fail on a bad input. A copy of the RTL in which the lanes' load
+strobe came from the relay stage, as before 425d9c2, failed the assertion in
+all 12 bench runs at the first key load (699 ns), with and without the reset
+guard (``make -f tests/bench.mk bench`` with ``BENCH_ROOT`` on the copy). On
+the RTL of 40c5c78 all 12 runs pass (``make bench``, 35.5 s together on a
+loaded machine), and the four-state simulation passes.
+
+The first form of the assertion had no reset guard. The lane's sign-off run
+on ``make signoff`` run 3 (signoff_build record) failed its gatesim check on
+it: the top's RTL around the lane's netlist starts from random states, and
+the assertion fired before reset had acted. Replayed on that check's own
+build with the guard, the random, overflow and key_commit runs pass from
+the check's seeds 2 and 3.
