@@ -82,7 +82,7 @@ proc spine_clearance_rounds {results} {
     }
     utl::info FLW 973 "Clearance round $round took [expr {([clock seconds] - $started) / 60}] min."
     if {[file exists $results/5_2_route_clear_unfinished.txt]} {
-      utl::warn FLW 975 "Clearance round $round ended with routing violations and wrote no database; [llength $names] nets stay too near the spine: [lrange $names 0 9]"
+      utl::warn FLW 984 "Clearance round $round ended with routing violations and wrote no database; [llength $names] nets stay too near the spine: [lrange $names 0 9]"
       return
     }
   }
@@ -340,7 +340,7 @@ if {$step in {route_attempt route_clear}} {
       set f [open $results/5_2_route_clear_unfinished.txt w]
       puts $f $violations
       close $f
-      utl::warn FLW 976 "The clearance round ends with $violations routing violations; the routed database stays as it was."
+      utl::warn FLW 985 "The clearance round ends with $violations routing violations; the routed database stays as it was."
       exit
     }
   }
