@@ -157,6 +157,19 @@ OpenROAD project as "GRT: heap underflow during 3D maze routing" and
 route stage, on the constraints before the key load exception, ended well.
 The run ended there, and its folder was kept for the records below.
 
+The stop repeats exactly. ``make top-grt`` run again on a copy of run 3's
+clock tree database, on 3 threads, stopped on the same net at the same
+point of the repair. The net's two pins are a BUFx12f wire buffer that the
+repair had just placed (wire36067, at 928.8, 98.8 um) and an OR4x1 input
+18.6 um west of it. Neither cell lies over a macro, a placement blockage or
+a routing obstruction. A second copy with the repair wrapped to legalize
+the buffers placed so far, route their nets again and repair once more got
+past that net, but the global router then stopped again in the second
+repair, 57,000 nets in, with GRT-0171 (invalid index for position), so the
+router's state after the first error cannot be used. That change was not
+kept. The repair on the global routes needs a way round this fault that
+does not route through the router after it has failed.
+
 Sign-off of run 3's lane
 ------------------------
 
@@ -182,6 +195,19 @@ not yet run again end to end:
 The lane's figures in that run: setup slack 0 ns, hold -0.000182 ns, die
 10,027 um², 32,075 synthesized cells, 17 exceptions, and the record check
 passed.
+
+Second shift round on run 3's lane
+----------------------------------
+
+``make lane-eco ECO_MODE=shift`` and ``make lane-final`` at 510467e, run by
+hand on a copy of run 3's lane, put in 31 hold buffers and routed them in
+one attempt (no DRT-1231). The lane's sign-off on that database
+(runs/signoff/ime_lane_dev_run.txt, on 0242c3f) passed every check but two,
+slack and gatesim, and each of those failed only because nothing failed
+under its pending row any more: hold slack +0.5 ps (0.000531 ns) and setup
+0 ns, and every gatesim run passed. The two rows were removed. This lane
+passed two shift rounds, where ``make signoff`` runs one, so it stands in
+for the release lane only as evidence for the two fixes.
 
 Run 4 (40c5c78)
 ===============
