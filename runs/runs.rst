@@ -276,6 +276,16 @@ global router's overflow for later ones.
      - lane ECO route 0
      - not yet
 
+   * - `signoff_build`_ (run 3, top placed)
+     - 5bd1b2c
+     - top placed; lane signed off but for slack (-0.2 ps hold) and gatesim
+     - -24.2
+     - -464.0
+     - 41.2
+     - 0 at the top's global route
+     - lane ECO route 0
+     - not yet; the global route stage stopped on GRT-0183
+
 .. _lane_placement: lane_placement.rst
 .. _top_placement: top_placement.rst
 .. _lane_route: lane_route.rst
