@@ -278,7 +278,7 @@ global router's overflow for later ones.
 
    * - `signoff_build`_ (run 3, top placed)
      - 5bd1b2c
-     - top placed; lane signed off but for slack (-0.2 ps hold) and gatesim
+     - top placed; lane sign-off failed on slack (-0.2 ps hold) and gatesim
      - -24.2
      - -464.0
      - 41.2
