@@ -158,12 +158,17 @@ Open:
 - `make signoff` from a clean checkout (runs/signoff_build.rst): run 3
   stopped at the top's global route on GRT-0183 (heap underflow in the
   global router's incremental pass during the repair on the global routes),
-  a known fault of the installed OpenROAD that no earlier run record names;
-  if run 4 meets it too, the repair on the global routes needs a way round
-  it. Run 4 was building the lane when these records were written.
-- The lane signed off on the closure build, but the lane of run 3 failed
-  its sign-off on two causes fixed since, and no lane built from the
-  current sources has been signed off.
+  a known fault of the installed OpenROAD that no earlier run record names.
+  It repeats exactly on run 3's clock tree database, and a repair that
+  retries after legalizing its buffers stopped again on GRT-0171, so the
+  repair on the global routes needs a way round it that does not use the
+  router after it has failed. Run 4 (40c5c78) has the same top inputs and
+  was building the lane when these records were written.
+- The lane signed off on the closure build, and the lane of run 3 failed
+  its sign-off on two causes fixed since. With a second shift round run by
+  hand under the current scripts, that lane fails nothing in sign-off but
+  the two pending rows that it cleared (removed since); a lane of `make
+  signoff` on the current sources has not yet been signed off.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
