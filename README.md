@@ -34,8 +34,9 @@ an assertion in the RTL checks at every clk_core edge of every bench run
 (seen failing in all 12 runs with the strobe moved back one stage). The
 bench passes all 12 runs on 40c5c78, the sign-off tool's coverage and
 mutants checks passed on the work tree of 425d9c2, and a new phase of the
-ordering run catches the one survivor of that mutants run that a port can
-show (coverage record).
+ordering run catches survivor 28 of that mutants run (coverage record). Its
+six other survivors resemble those that the coverage record shows to be
+unobservable at the ports, and were not traced again.
 
 `make signoff` from a clean checkout has not yet run to its end. Run 3
 (runs/signoff_build.rst) built the lane, whose sign-off failed on two causes
