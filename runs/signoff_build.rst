@@ -201,13 +201,14 @@ Second shift round on run 3's lane
 
 ``make lane-eco ECO_MODE=shift`` and ``make lane-final`` at 510467e, run by
 hand on a copy of run 3's lane, put in 31 hold buffers and routed them in
-one attempt (no DRT-1231). The lane's sign-off on that database
-(runs/signoff/ime_lane_dev_run.txt, on 0242c3f) passed every check but two,
-slack and gatesim, and each of those failed only because nothing failed
-under its pending row any more: hold slack +0.5 ps (0.000531 ns) and setup
-0 ns, and every gatesim run passed. The two rows were removed. This lane
-passed two shift rounds, where ``make signoff`` runs one, so it stands in
-for the release lane only as evidence for the two fixes.
+one attempt (no DRT-1231). The lane's sign-off on that database (on
+0242c3f) passed every check but two, slack and gatesim, and each of those
+failed only because nothing failed under its pending row any more: hold
+slack +0.5 ps (0.000531 ns) and setup 0 ns, and every gatesim run passed.
+With the two rows removed (2e7f824), the same sign-off ended in SIGNOFF PASS
+with 28 checks (runs/signoff/ime_lane_dev_run.txt). This lane passed two
+shift rounds, where ``make signoff`` runs one, so it stands in for the
+release lane only as evidence for the two fixes.
 
 Run 4 (40c5c78)
 ===============

@@ -167,8 +167,8 @@ Open:
   was building the lane when these records were written.
 - The lane signed off on the closure build, and the lane of run 3 failed
   its sign-off on two causes fixed since. With a second shift round run by
-  hand under the current scripts, that lane fails nothing in sign-off but
-  the two pending rows that it cleared (removed since); a lane of `make
+  hand under the current scripts, that lane ends in SIGNOFF PASS (28
+  checks, runs/signoff/ime_lane_dev_run.txt, 2e7f824); a lane of `make
   signoff` on the current sources has not yet been signed off.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
