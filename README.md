@@ -65,7 +65,7 @@ measured" means no run has produced the figure yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the closure build (setup 0 at the lockup latches, hold +2.4 ps); the lane of `make signoff` run 3: SIGNOFF FAIL, 25 checks passing, slack (hold -0.2 ps in shift at FF) and gatesim (the key check before reset), both causes fixed since (510467e, 40c5c78) and not yet run again | lane closure record, runs/signoff/ime_lane_run.txt, bf81233; signoff_build record, runs/signoff/ime_lane_run3.txt, b6797cd |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the closure build (setup 0 at the lockup latches, hold +2.4 ps); the lane of `make signoff` run 3: SIGNOFF FAIL, 25 checks passing, slack (hold -0.2 ps in shift at FF) and gatesim (the key check before reset), both causes fixed since (510467e, 40c5c78); that lane with a second shift round by hand on the current scripts: SIGNOFF PASS, 28 checks (hold +0.5 ps) | lane closure record, runs/signoff/ime_lane_run.txt, bf81233; signoff_build record, runs/signoff/ime_lane_run3.txt, b6797cd; runs/signoff/ime_lane_dev_run.txt, 2e7f824 |
 | lane die | 10,650 um² | 140.67 x 71.28 um = 10,027 um², core 138.51 x 69.12 um | lane closure record, 5578dd4 |
 | lane cells | about 33,000 planned (8 S-boxes) | 32,075 synthesized | lane closure record, abdde22 |
 | clk_core insertion, lane | 180 ps budget | 178.6 ps at SS, 111.6 ps at FF, routed and extracted, before the ECO round | lane closure record, 5578dd4 |
