@@ -17,8 +17,26 @@ top-cts:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-cts
 
 # Global routing is judged on its own before the detailed route starts.
+# When the repair on the global routes stops on a fault of the global router
+# (post_grt.tcl), the database that it left (5_1_grt_repair_stopped.odb, the
+# repair's cells legalized) is routed again by the same flow step in a
+# session of its own without the repair, with results, logs and reports
+# under the grt_resume folders, and its database, constraints and guides
+# take the places of the step's own. Any other failure fails the stage.
+TOP_GRT_RESUME = $(TOP_WORK)/results/asap7/ime_top/grt_resume
 top-grt:
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_1_grt
+	rm -rf $(TOP_RESULTS)/5_1_grt_repair_stopped.odb $(TOP_RESULTS)/5_1_grt_repair_stopped.txt $(TOP_GRT_RESUME)
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_1_grt || { \
+		test -f $(TOP_RESULTS)/5_1_grt_repair_stopped.txt || exit 1; \
+		echo "top-grt: the repair on the global routes stopped ($$(cat $(TOP_RESULTS)/5_1_grt_repair_stopped.txt));" \
+			"its database is routed again without the repair"; \
+		mkdir -p $(TOP_GRT_RESUME) && \
+		ln -s $(TOP_RESULTS)/5_1_grt_repair_stopped.odb $(TOP_GRT_RESUME)/4_cts.odb && \
+		ln -s $(TOP_RESULTS)/4_cts.sdc $(TOP_GRT_RESUME)/4_cts.sdc && \
+		$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' GRT_REPAIR=0 RESULTS_DIR=$(TOP_GRT_RESUME) \
+			LOG_DIR=$(TOP_WORK)/logs/asap7/ime_top/grt_resume REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/grt_resume \
+			do-5_1_grt && \
+		cp $(TOP_GRT_RESUME)/5_1_grt.odb $(TOP_GRT_RESUME)/5_1_grt.sdc $(TOP_GRT_RESUME)/route.guide $(TOP_RESULTS)/; }
 
 top-route:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
