@@ -11,8 +11,9 @@
 # Each stage that ends well leaves a stamp under build/signoff_stamps that
 # holds the digest of the build's inputs: the content of every tracked file
 # outside doc/, runs/ and the README, and the thread count (a build stage's
-# digest leaves out the benches and the sign-off configuration, and a lane
-# stage's covers the lane's own inputs only, below). When the script
+# digest leaves out the benches and the sign-off configuration, a lane
+# stage's covers the lane's own inputs only, and the top's stages before the
+# routed ECO leave out that stage's own scripts, below). When the script
 # is started again on the same inputs, it passes over the stamped stages at
 # the head of the list and resumes at the first one without a stamp (for
 # example after the machine stopped in the middle of a stage); once one stage
@@ -37,26 +38,48 @@ inputs_digest() {
 }
 digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md')
 top_digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md' ':!tests' ':!tb' ':!model' ':!signoff' ':!.ci')
+# The top's stages before the routed ECO stage read none of the routed ECO's
+# own scripts (eco.tcl, eco_vt.tcl, eco_wire.tcl and tap_balance.tcl, which
+# only top.mk's top-eco, top-eco-vt, top-eco-wire and top-tap-report
+# targets run, and the Python scripts that eco.tcl and eco_wire.tcl call),
+# so their digest leaves those out, and a change to the routed ECO alone
+# resumes at top-eco-1 on the routed top. A script that an earlier stage
+# comes to read must leave this list.
+eco_only="flow/ime_top/eco.tcl flow/ime_top/eco_vt.tcl flow/ime_top/eco_wire.tcl flow/ime_top/tap_balance.tcl
+  scripts/eco_wire.py scripts/spine_clearance.py scripts/spef_drop_nets.py"
+eco_digest=$top_digest
+# shellcheck disable=SC2086
+top_digest=$(inputs_digest . ':!doc' ':!runs' ':!README.md' ':!tests' ':!tb' ':!model' ':!signoff' ':!.ci' \
+  $(for f in $eco_only; do echo ":!$f"; done))
 lane_rtl=$(${PYTHON:-python3} flow/common/rtl_files.py ime_lane --rtl rtl) || lane_rtl=
 # shellcheck disable=SC2086
 lane_digest=$(inputs_digest $lane_rtl macros designs 'constraints/ime_lane_*' flow/ime_lane flow/common \
   scripts/check_floorplan.py Makefile)
-if [ -z "$lane_rtl" ] || [ -z "$digest" ] || [ -z "$top_digest" ] || [ -z "$lane_digest" ]; then
+for f in $eco_only; do
+  if ! git ls-files --error-unmatch "$f" > /dev/null 2>&1; then
+    echo "signoff: $f, named as read by the routed ECO stage only, is not a tracked file" | tee -a "$log"
+    exit 1
+  fi
+done
+if [ -z "$lane_rtl" ] || [ -z "$digest" ] || [ -z "$top_digest" ] || [ -z "$eco_digest" ] || [ -z "$lane_digest" ]; then
   echo "signoff: the inputs' digest could not be taken" | tee -a "$log"
   exit 1
 fi
-echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest (build $top_digest, lane $lane_digest), $SIGNOFF_THREADS threads" | tee -a "$log"
+echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest (build $top_digest, routed ECO $eco_digest, lane $lane_digest), $SIGNOFF_THREADS threads" | tee -a "$log"
 
 ran=0
 # stage NAME COMMAND...: a build stage; stops the script when it fails. A
-# lane stage (lane-*) is stamped with the lane's digest, the others with the
-# build's (every input but the benches, models and sign-off configuration,
-# which only the checks read).
+# lane stage (lane-*) is stamped with the lane's digest, the routed ECO's
+# stages (top-eco-*, top-final-eco-*, top-tap-report) with the build's
+# (every input but the benches, models and sign-off configuration, which only
+# the checks read), and the other top stages with the build's less the
+# routed ECO's own scripts.
 stage() {
   name=$1
   shift
   case $name in
     lane-*) stamp=$lane_digest ;;
+    top-eco-*|top-final-eco-*|top-tap-report) stamp=$eco_digest ;;
     *) stamp=$top_digest ;;
   esac
   if [ "$ran" -eq 0 ] && [ "$(cat "$stamps/$name" 2>/dev/null)" = "$stamp" ]; then
