@@ -20,23 +20,37 @@ top-cts:
 # When the repair on the global routes stops on a fault of the global router
 # (post_grt.tcl), the database that it left (5_1_grt_repair_stopped.odb, the
 # repair's cells legalized) is routed again by the same flow step in a
-# session of its own without the repair, with results, logs and reports
-# under the grt_resume folders, and its database, constraints and guides
-# take the places of the step's own. Any other failure fails the stage.
+# session of its own, with results, logs and reports under grt_resume_N:
+# with the repair once more for TOP_GRT_REPAIR_RETRIES sessions, since a new
+# session starts the router afresh on the partly repaired design, and then
+# without it. The last session's database, constraints and guides take the
+# places of the step's own. Any other failure fails the stage; slew and
+# setup that a session without the repair leaves are repaired on the routed
+# top by the routed ECO stage.
+TOP_GRT_REPAIR_RETRIES ?= 2
 TOP_GRT_RESUME = $(TOP_WORK)/results/asap7/ime_top/grt_resume
 top-grt:
-	rm -rf $(TOP_RESULTS)/5_1_grt_repair_stopped.odb $(TOP_RESULTS)/5_1_grt_repair_stopped.txt $(TOP_GRT_RESUME)
+	rm -rf $(TOP_RESULTS)/5_1_grt_repair_stopped.odb $(TOP_RESULTS)/5_1_grt_repair_stopped.txt $(TOP_GRT_RESUME)_*
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_1_grt || { \
-		test -f $(TOP_RESULTS)/5_1_grt_repair_stopped.txt || exit 1; \
-		echo "top-grt: the repair on the global routes stopped ($$(cat $(TOP_RESULTS)/5_1_grt_repair_stopped.txt));" \
-			"its database is routed again without the repair"; \
-		mkdir -p $(TOP_GRT_RESUME) && \
-		ln -s $(TOP_RESULTS)/5_1_grt_repair_stopped.odb $(TOP_GRT_RESUME)/4_cts.odb && \
-		ln -s $(TOP_RESULTS)/4_cts.sdc $(TOP_GRT_RESUME)/4_cts.sdc && \
-		$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' GRT_REPAIR=0 RESULTS_DIR=$(TOP_GRT_RESUME) \
-			LOG_DIR=$(TOP_WORK)/logs/asap7/ime_top/grt_resume REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/grt_resume \
-			do-5_1_grt && \
-		cp $(TOP_GRT_RESUME)/5_1_grt.odb $(TOP_GRT_RESUME)/5_1_grt.sdc $(TOP_GRT_RESUME)/route.guide $(TOP_RESULTS)/; }
+		stopped=$(TOP_RESULTS); \
+		for attempt in $$(seq 1 $$(( $(TOP_GRT_REPAIR_RETRIES) + 1 ))); do \
+			test -f $$stopped/5_1_grt_repair_stopped.txt || exit 1; \
+			repair=$$(( attempt <= $(TOP_GRT_REPAIR_RETRIES) )); \
+			echo "top-grt: the repair on the global routes stopped ($$(cat $$stopped/5_1_grt_repair_stopped.txt));" \
+				"session $$attempt routes its database again, repair $$repair"; \
+			resume=$(TOP_GRT_RESUME)_$$attempt; \
+			mkdir -p $$resume && \
+			ln -s $$stopped/5_1_grt_repair_stopped.odb $$resume/4_cts.odb && \
+			ln -s $(TOP_RESULTS)/4_cts.sdc $$resume/4_cts.sdc || exit 1; \
+			if $(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' GRT_REPAIR=$$repair RESULTS_DIR=$$resume \
+				LOG_DIR=$(TOP_WORK)/logs/asap7/ime_top/grt_resume_$$attempt \
+				REPORTS_DIR=$(TOP_WORK)/reports/asap7/ime_top/grt_resume_$$attempt do-5_1_grt; then \
+				cp $$resume/5_1_grt.odb $$resume/5_1_grt.sdc $$resume/route.guide $(TOP_RESULTS)/ && exit 0; \
+				exit 1; \
+			fi; \
+			stopped=$$resume; \
+		done; \
+		exit 1; }
 
 top-route:
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
