@@ -170,6 +170,37 @@ router's state after the first error cannot be used. That change was not
 kept. The repair on the global routes needs a way round this fault that
 does not route through the router after it has failed.
 
+The way round (e8f2a8c, 144fb91)
+--------------------------------
+
+A stop inside the repair now ends its session: post_grt.tcl catches it,
+legalizes the cells that the repair had placed, writes the database as
+``5_1_grt_repair_stopped.odb`` and exits. ``make top-grt`` then routes that
+database again through the same flow step in a session of its own (results,
+logs and reports under ``grt_resume_N``), with the repair for up to two
+such sessions and then without it, and takes the last session's database,
+constraints and guides. Run by hand on run 3's clock tree database at 4
+threads (UTC 2026-12-28, the build folder of the main checkout, run 3's
+lane views):
+
+- The first session stopped on GRT-0183 at the same net after 52,000 nets,
+  as before (28 min); the legalization moved 61,810 cells by at most 3.2 um
+  (233 um in all) and the database was written.
+- A session without the repair on that database (17 min) routed it with no
+  overflow (1,301,564 um, M6 27.1%, M2 23.1%); on its own routes it read
+  func setup -185.9 ps at SS (TNS -19.4 ns, at the request intake's
+  req_ready register) and 256 slew violations, by
+  flow/ime_top/report_stage.tcl with the current constraints.
+- A new session with the repair on the same database (36 min) got past the
+  net, finished repair_design (603 buffers in 432 nets, 77 cells resized)
+  and repair_timing (204 endpoints short, 118 buffers, 695 cells resized),
+  and ended well: 40 slew violations left; func setup -77.4 ps at SS (TNS
+  -0.56 ns) at lane 0's key_load_slot pin, which on run 3's RTL is driven
+  straight from the relay stage.
+
+So on this database the stop does not repeat in a new session. The top of
+``make signoff`` takes this path only when the first session stops.
+
 Sign-off of run 3's lane
 ------------------------
 
@@ -215,4 +246,50 @@ Run 4 (40c5c78)
 
 Started 2026-12-28 at 03:42 UTC in a fresh clone and an empty build folder,
 on 8 threads, with the lane ECO's clock gate change and the key check's reset
-guard. It was building the lane when these records were written.
+guard. It was stopped during the lane's shift round; the build
+folder survived, and the script, started again at 06:18 on 74bf1df (the
+lane's digest unchanged since 40c5c78), passed over the seven stamped
+stages and ran the shift round from its start.
+
+=====================  ==========  =====
+stage                  started     s
+=====================  ==========  =====
+lane-synth-floorplan   03:42:25    285
+lane-place             03:47:10    596
+lane-check             03:57:06    5
+lane-cts               03:57:11    212
+lane-grt               04:00:43    419
+lane-route             04:07:42    2,961
+lane-final             04:57:03    215
+lane-eco (shift)       06:18:42    2,893
+lane-final             07:06:55    223
+lane-abstract          07:10:38    137
+=====================  ==========  =====
+
+With scan_en free (510467e), the shift round found 46 hold endpoints and
+put in 49 hold buffers (18 in runs 2 and 3, where it held scan_en), and
+its route stopped twice with DRT-1231 (on a FIFO storage flop's SE pin,
+then on a counter ring flop's SI pin; 41 and then 68 nets stripped) before
+its third attempt routed.
+
+The script was then stopped at the boundary between the lane and the top,
+so that the top's stages would start on the global route's way round
+GRT-0183 (e8f2a8c, 144fb91) and on the split digest of e915efa. A watcher
+script meant to stop it there called ``kill`` with a process group under
+``sh``, which refused the argument, so the first run went on into the top's
+synthesis beside the second for a few seconds; both were stopped, the
+canonicalized RTL that one of them had written was read back complete, and
+the script was started once more on 144fb91 (07:18:52). Every lane stage
+was passed over on its stamp each time.
+
+Sign-off of run 4's lane (``signoff run signoff/ime_lane.toml -j 4`` in the
+run's clone, beside its top stages, at 144fb91; excerpt in
+runs/signoff/ime_lane_run4.txt): SIGNOFF PASS, 28 checks, lock compared;
+setup slack 0 ns, hold +0.2 ps (0.000221 ns), 32,075 synthesized cells, die
+10,027 um², 17 exceptions, record passed. It took 42 min.
+
+The top's placement on this run (placement estimates, func mode, SS,
+report_stage.tcl on ``3_place.odb``) read clk_core setup +11.3 ps at the
+request intake's req_ready register and cfg_clk +51.2 ps, TNS 0, every hold
+check met.
+

@@ -39,12 +39,14 @@ six other survivors resemble those that the coverage record shows to be
 unobservable at the ports, and were not traced again.
 
 `make signoff` from a clean checkout has not yet run to its end. Run 3
-(runs/signoff_build.rst) built the lane, whose sign-off failed on two causes
-fixed since (a -0.2 ps hold miss behind a clock gate that the lane ECO did
-not time, and the key check firing before reset in gate-level simulation),
-and stopped at the top's global route on GRT-0183, a known fault of the
-installed OpenROAD's global router. Run 4, on 40c5c78, was building the lane
-when these records were written. Release 1.0 has not been made (see
+(runs/signoff_build.rst) stopped at the top's global route on GRT-0183, a
+known fault of the installed OpenROAD's global router. Since e8f2a8c and
+144fb91 such a stop ends its session and `make top-grt` routes the stopped
+database again in a new session, with the repair and then without it; on
+run 3's database a new session with the repair ended well. Run 4 built the
+lane on the current lane sources, whose sign-off ended in SIGNOFF PASS (28
+checks, runs/signoff/ime_lane_run4.txt), and was building the top on
+144fb91 when these records were written. Release 1.0 has not been made (see
 "Closed and open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
@@ -65,7 +67,7 @@ measured" means no run has produced the figure yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the closure build (setup 0 at the lockup latches, hold +2.4 ps); the lane of `make signoff` run 3: SIGNOFF FAIL, 25 checks passing, slack (hold -0.2 ps in shift at FF) and gatesim (the key check before reset), both causes fixed since (510467e, 40c5c78); that lane with a second shift round by hand on the current scripts: SIGNOFF PASS, 28 checks (hold +0.5 ps) | lane closure record, runs/signoff/ime_lane_run.txt, bf81233; signoff_build record, runs/signoff/ime_lane_run3.txt, b6797cd; runs/signoff/ime_lane_dev_run.txt, 2e7f824 |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the lane of `make signoff` run 4 (setup 0, hold +0.2 ps; the lock compared); the lane of run 3, before the clock gate change and the key check's reset guard: SIGNOFF FAIL, 25 checks passing | signoff_build record, runs/signoff/ime_lane_run4.txt, 144fb91; runs/signoff/ime_lane_run3.txt, b6797cd |
 | lane die | 10,650 um² | 140.67 x 71.28 um = 10,027 um², core 138.51 x 69.12 um | lane closure record, 5578dd4 |
 | lane cells | about 33,000 planned (8 S-boxes) | 32,075 synthesized | lane closure record, abdde22 |
 | clk_core insertion, lane | 180 ps budget | 178.6 ps at SS, 111.6 ps at FF, routed and extracted, before the ECO round | lane closure record, 5578dd4 |
@@ -144,7 +146,11 @@ route attempt and clearance round, since the router reads an already routed
 spine at the default width (5073ab8); a clearance round bounded to 20
 iterations that writes no database when it ends with violations
 (2530d49); the lane ECO's shift round with scan_en free, so that it times
-the registers behind the keystream store's clock gates (510467e).
+the registers behind the keystream store's clock gates (510467e); the
+global route's new sessions after a stop of the repair (e8f2a8c, 144fb91);
+a digest for the top's stages before the routed ECO stage that leaves out
+that stage's own scripts, so that a change to the routed ECO alone resumes
+`make signoff` at its first pass (e915efa).
 
 Open:
 
@@ -156,20 +162,16 @@ Open:
   placement had every lane data pin within 150 ps), the spine clearance,
   and flat timing in shift mode (-52.6 ps at SS and -76.0 ps at FF on
   ime_top_c19a, all at lane D pins that scan_en deselects).
-- `make signoff` from a clean checkout (runs/signoff_build.rst): run 3
-  stopped at the top's global route on GRT-0183 (heap underflow in the
-  global router's incremental pass during the repair on the global routes),
-  a known fault of the installed OpenROAD that no earlier run record names.
-  It repeats exactly on run 3's clock tree database, and a repair that
-  retries after legalizing its buffers stopped again on GRT-0171, so the
-  repair on the global routes needs a way round it that does not use the
-  router after it has failed. Run 4 (40c5c78) has the same top inputs and
-  was building the lane when these records were written.
-- The lane signed off on the closure build, and the lane of run 3 failed
-  its sign-off on two causes fixed since. With a second shift round run by
-  hand under the current scripts, that lane ends in SIGNOFF PASS (28
-  checks, runs/signoff/ime_lane_dev_run.txt, 2e7f824); a lane of `make
-  signoff` on the current sources has not yet been signed off.
+- `make signoff` from a clean checkout (runs/signoff_build.rst) has not
+  reached its end. Run 3 stopped at the top's global route on GRT-0183 (heap
+  underflow in the global router's incremental pass during the repair on
+  the global routes), a known fault of the installed OpenROAD. The way
+  round (e8f2a8c, 144fb91) ran by hand on run 3's clock tree database: the
+  stop repeated in the first session, and a new session with the repair on
+  the stopped database ended well (40 slew violations left, func setup
+  -77.4 ps at SS at a lane's key_load_slot pin on run 3's RTL). Run 4's
+  lane passed sign-off; its top was being built on 144fb91 when these
+  records were written.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
