@@ -503,3 +503,48 @@ Two limits of the phase remain:
   choice, which the bench's random idle payload gives most of the time.
 
 The sign-off mutants check itself was not run again with the new bench.
+
+A scan_out gate that passes its chain's tail
+============================================
+
+Mutant 15 of the same sign-off 1.6d run ties pin B (scan_en) of the gate
+behind lane 7's scan_out[1] (``rtl/ime_scan_out_gate.sv`` line 14) high, so
+that the bit would follow its chain's last flop in functional mode. The RTL
+ties every gate's chain tail pin (A) to 0, since the flow stitches the
+chain's last flop to it, so no RTL bench can see this change, and the lane
+unit bench's scan_out check passed on a copy of the RTL with that pin tied
+high (``make -f tests/unit/lane.mk lane``, 741 checks, on the work tree on
+top of 07d57b3).
+
+The scan benches, which run the stitched netlists, now check at every
+falling clock edge with scan_en low (the functional run and the capture
+cycles) that scan_out is 0, and that more than 1,000 such samples were
+taken. ``tests/scan/mutate_netlist.py --tie-gate-enable 1`` writes a lane
+netlist with chain 1's gate B pin tied high, and ``make scan-selftest``
+expects the lane scan bench to fail on it. On the dev lane's final netlist
+(run 3's lane with a second shift round, 6_final), on the work tree on top
+of 07d57b3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Netlist
+     - Result
+   * - lane, as stitched
+     - ``make scan-lane``: runs A, B and C end with no failed check (48, 16
+       and 48 checks); chain 1 ends on a keystream store flop
+   * - lane, chain 1's gate B pin tied high
+     - run A fails: 2,428 failed checks, the first ``scan_out 10 with
+       scan_en 0`` at 25,950.5 ns, in the functional run
+   * - top, as stitched (make signoff run 4's placed top and lane, 144fb91
+       netlists)
+     - ``make scan-lane scan-top``: 112 of 112 checks pass. The top bench
+       takes 668 samples with scan_en low, so its count check asks for more
+       than 500; the first form, which asked for 1,000 as the lane's does,
+       failed on that count alone.
+
+The whole ``make scan-selftest`` was not run: the top's parts of it need a
+top whose flow reports are in the same build folder, and only the new lane
+case was run on its own, with the commands that the target runs.
+

@@ -35,6 +35,8 @@ def main():
                         help="take the chain's first lockup latch out and join its D and Q nets")
     parser.add_argument("--tie-gate-tail", metavar="CHAIN", type=int,
                         help="tie the chain tail pin (A) of the chain's scan_en gate low")
+    parser.add_argument("--tie-gate-enable", metavar="CHAIN", type=int,
+                        help="tie the scan_en pin (B) of the chain's scan_en gate high")
     arguments = parser.parse_args()
 
     text = Path(arguments.netlist).read_text()
@@ -72,6 +74,14 @@ def main():
             raise SystemExit(f"chain {chain}: no scan_en gate")
         text = replace_pin(text, gate, "A", "1'b0")
         print(f"chain {chain}: {gate} A tied low")
+
+    if arguments.tie_gate_enable is not None:
+        chain = arguments.tie_gate_enable
+        gate = chains[chain].gate
+        if gate is None:
+            raise SystemExit(f"chain {chain}: no scan_en gate")
+        text = replace_pin(text, gate, "B", "1'b1")
+        print(f"chain {chain}: {gate} B tied high")
 
     if arguments.free_bank_reads:
         tree = {"test_mode"}

@@ -121,6 +121,11 @@ $(SCAN_SELFTEST)/ime_lane_tied.v: $(SCAN_LANE_NETLIST) $(SCAN_TESTS)/mutate_netl
 	mkdir -p $(@D)
 	$(SCAN_PYTHON) $(SCAN_TESTS)/mutate_netlist.py $< $@ --tie-gate-tail 1
 
+# Chain 1's scan_out gate passes its tail whatever scan_en is.
+$(SCAN_SELFTEST)/ime_lane_open.v: $(SCAN_LANE_NETLIST) $(SCAN_TESTS)/mutate_netlist.py
+	mkdir -p $(@D)
+	$(SCAN_PYTHON) $(SCAN_TESTS)/mutate_netlist.py $< $@ --tie-gate-enable 1
+
 # The flow takes the smallest clock domain first, so the top's cfg_clk flops
 # and their lockup latch lead chain 16.
 $(SCAN_SELFTEST)/ime_top_no_lockup.v: $(SCAN_TOP_NETLIST) $(SCAN_TESTS)/mutate_netlist.py
@@ -132,7 +137,8 @@ $(SCAN_SELFTEST)/ime_top_free.v: $(SCAN_TOP_NETLIST) $(SCAN_TESTS)/mutate_netlis
 	$(SCAN_PYTHON) $(SCAN_TESTS)/mutate_netlist.py $< $@ --free-bank-reads u_bank_pair
 
 scan-selftest: $(SCAN_BUILD)/lane/scan_lane_tb $(SCAN_SELFTEST)/ime_lane_skip.v $(SCAN_SELFTEST)/ime_lane_no_lockup.v \
-		$(SCAN_SELFTEST)/ime_lane_tied.v $(SCAN_SELFTEST)/ime_top_no_lockup.v $(SCAN_SELFTEST)/ime_top_free.v
+		$(SCAN_SELFTEST)/ime_lane_tied.v $(SCAN_SELFTEST)/ime_lane_open.v $(SCAN_SELFTEST)/ime_top_no_lockup.v \
+		$(SCAN_SELFTEST)/ime_top_free.v
 	$(MAKE) -f $(SCAN_TESTS)/scan.mk --no-print-directory SCAN_BUILD=$(SCAN_SELFTEST)/skip \
 		SCAN_LANE_NETLIST=$(SCAN_SELFTEST)/ime_lane_skip.v $(SCAN_SELFTEST)/skip/lane/scan_lane_tb
 	cd $(SCAN_SELFTEST)/skip/lane && shift=$(call scan_shift_cycles,$(SCAN_LANE_REPORT)) && \
@@ -151,6 +157,11 @@ scan-selftest: $(SCAN_BUILD)/lane/scan_lane_tb $(SCAN_SELFTEST)/ime_lane_skip.v 
 		--run A=run_a.log > check.log; \
 	status=$$?; grep FAIL check.log; test $$status -ne 0 && grep -q "FAIL chain 1: netlist trace 0 flops" check.log && \
 	grep -q "FAIL A chain 1: pattern found at no latency" check.log
+	$(MAKE) -f $(SCAN_TESTS)/scan.mk --no-print-directory SCAN_BUILD=$(SCAN_SELFTEST)/open \
+		SCAN_LANE_NETLIST=$(SCAN_SELFTEST)/ime_lane_open.v $(SCAN_SELFTEST)/open/lane/scan_lane_tb
+	cd $(SCAN_SELFTEST)/open/lane && shift=$(call scan_shift_cycles,$(SCAN_LANE_REPORT)) && \
+	$(SCAN_RUN) ./scan_lane_tb $(SCAN_LANE_A) +verilator+seed+11 +shift_cycles=$$shift > run_a.log 2>&1; \
+	grep "CHECK FAIL" run_a.log | head -2; grep -q "CHECK FAIL .*scan_out 1. with scan_en 0" run_a.log
 	cd $(SCAN_SELFTEST) && $(SCAN_CHECK) --netlist ime_top_no_lockup.v --report $(SCAN_TOP_REPORT) \
 		--lane-netlist $(SCAN_LANE_NETLIST) --lane-report $(SCAN_LANE_REPORT) > top_no_lockup.log; \
 	status=$$?; grep FAIL top_no_lockup.log; test $$status -ne 0 && \

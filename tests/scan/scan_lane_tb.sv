@@ -77,6 +77,22 @@ module scan_lane_tb;
     end
   endtask
 
+  // SCAN OUTPUTS IN FUNCTIONAL CYCLES
+  // scan_out is 0 while scan_en is 0, at both levels (the gate behind each
+  // bit, *Pingo-IME specification*, Modes and scan). Sampled at every falling
+  // clock edge with scan_en low: the functional run and the capture cycles.
+  // The RTL ties the gates' chain tail pins to 0, so only the stitched
+  // netlists can show a gate that passes its chain's tail.
+  int scan_out_low_samples = 0;
+  always @(negedge clk_core) begin
+    if (scan_en === 1'b0) begin
+      if (scan_out !== '0) begin
+        check(1'b0, $sformatf("scan_out %b with scan_en 0", scan_out));
+      end
+      scan_out_low_samples++;
+    end
+  end
+
   // The resets that the shift task holds static (the lane has no cfg reset).
   function automatic logic [2:0] reset_state();
     return {1'b1, core_rst_n, rx_rst_n};
@@ -424,6 +440,7 @@ module scan_lane_tb;
     capture();
     shift("capture", 3);
 
+    check(scan_out_low_samples > 1000, $sformatf("scan_out sampled %0d times with scan_en 0", scan_out_low_samples));
     $display("BENCH DONE %0d passed, %0d failed", checks_passed, checks_failed);
     $finish;
   end

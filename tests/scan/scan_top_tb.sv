@@ -85,6 +85,22 @@ module scan_top_tb;
     end
   endtask
 
+  // SCAN OUTPUTS IN FUNCTIONAL CYCLES
+  // scan_out is 0 while scan_en is 0, at both levels (the gate behind each
+  // bit, *Pingo-IME specification*, Modes and scan). Sampled at every falling
+  // clock edge with scan_en low: the functional run and the capture cycles.
+  // The RTL ties the gates' chain tail pins to 0, so only the stitched
+  // netlists can show a gate that passes its chain's tail.
+  int scan_out_low_samples = 0;
+  always @(negedge clk_core or negedge scan_clk) begin
+    if (scan_en === 1'b0) begin
+      if (scan_out !== '0) begin
+        check(1'b0, $sformatf("scan_out %b with scan_en 0", scan_out));
+      end
+      scan_out_low_samples++;
+    end
+  end
+
   // The resets that the shift task holds static (the lane has no cfg reset).
   function automatic logic [2:0] reset_state();
     return {cfg_rst_n, core_rst_n, rx_rst_n};
@@ -251,6 +267,8 @@ module scan_top_tb;
     capture();
     shift("capture", 4);
 
+    // The top's functional run is short: 668 samples on the placed top.
+    check(scan_out_low_samples > 500, $sformatf("scan_out sampled %0d times with scan_en 0", scan_out_low_samples));
     $display("BENCH DONE %0d passed, %0d failed", checks_passed, checks_failed);
     $finish;
   end
