@@ -506,6 +506,10 @@ cfg_clk and are acknowledged at once. A write to COMMIT moves the whole shadow
 - The key words cross the lane row through one register stage and the load
   strobe through two, so every lane loads the key three cycles after the
   commit is applied, from words that have stood at its pins for a whole cycle.
+  The strobe's first register stands with the key words at the centre of the
+  lane row and its second is one copy per lane, beside that lane's pins and
+  reset with the lane's region, so that no single register drives the strobe
+  across the whole row within one cycle.
   A request accepted after the commit passes at least four registers before it
   reaches a lane, and it is accepted no earlier than the edge at which the
   lanes load the key, because req_ready follows the pending commit through two
@@ -859,6 +863,8 @@ as follows:
    * - core registers (the register port's clk_core side) and the key-load
        relay
      - 3
+   * - key load strobe copy for lane N
+     - N
    * - release path with the AXI output stage
      - 3
    * - scoreboard and the status relay

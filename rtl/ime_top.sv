@@ -236,8 +236,8 @@ module ime_top (
   logic              commit_load_slot;
   logic [127:0]      commit_load_cipher;
   logic [63:0]       commit_load_hash;
-  logic              key_load_valid;
-  logic              key_load_slot;
+  logic [7:0]        key_load_valid;
+  logic [7:0]        key_load_slot;
   logic [127:0]      key_load_cipher;
   logic [63:0]       key_load_hash;
 
@@ -279,8 +279,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[0]),
     .lane_req_entry    (lane_req_entry[0]),
     .lane_req_line     (lane_req_line[0]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[0]),
+    .key_load_slot     (key_load_slot[0]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[0]),
@@ -312,8 +312,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[1]),
     .lane_req_entry    (lane_req_entry[1]),
     .lane_req_line     (lane_req_line[1]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[1]),
+    .key_load_slot     (key_load_slot[1]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[1]),
@@ -345,8 +345,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[2]),
     .lane_req_entry    (lane_req_entry[2]),
     .lane_req_line     (lane_req_line[2]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[2]),
+    .key_load_slot     (key_load_slot[2]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[2]),
@@ -378,8 +378,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[3]),
     .lane_req_entry    (lane_req_entry[3]),
     .lane_req_line     (lane_req_line[3]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[3]),
+    .key_load_slot     (key_load_slot[3]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[3]),
@@ -411,8 +411,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[4]),
     .lane_req_entry    (lane_req_entry[4]),
     .lane_req_line     (lane_req_line[4]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[4]),
+    .key_load_slot     (key_load_slot[4]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[4]),
@@ -444,8 +444,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[5]),
     .lane_req_entry    (lane_req_entry[5]),
     .lane_req_line     (lane_req_line[5]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[5]),
+    .key_load_slot     (key_load_slot[5]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[5]),
@@ -477,8 +477,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[6]),
     .lane_req_entry    (lane_req_entry[6]),
     .lane_req_line     (lane_req_line[6]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[6]),
+    .key_load_slot     (key_load_slot[6]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[6]),
@@ -510,8 +510,8 @@ module ime_top (
     .lane_req_slot     (lane_req_slot[7]),
     .lane_req_entry    (lane_req_entry[7]),
     .lane_req_line     (lane_req_line[7]),
-    .key_load_valid    (key_load_valid),
-    .key_load_slot     (key_load_slot),
+    .key_load_valid    (key_load_valid[7]),
+    .key_load_slot     (key_load_slot[7]),
     .key_load_cipher   (key_load_cipher),
     .key_load_hash     (key_load_hash),
     .lane_open         (lane_open[7]),
@@ -889,10 +889,16 @@ module ime_top (
   // is applied, and the words' paths into the lanes have two cycles (see the
   // check below). Requests for the slot reach a lane several cycles later
   // still. The key words are non-scan key material like their source.
+  //
+  // The strobe's first register stands with the key words at the centre of
+  // the lane row; its second is one copy per lane, each beside its lane's
+  // pins and reset with its lane's region, since one register at the centre
+  // drove the strobe into all eight lanes and the path to the farthest lane
+  // missed setup at SS on the global routes. The copies hold the same value
+  // unless a region's reset alone is asserted, and then that lane is in
+  // reset too.
   logic         load_relay_valid_q;
   logic         load_relay_slot_q;
-  logic         load_apply_valid_q;
-  logic         load_apply_slot_q;
   logic [127:0] key_relay_cipher_q;
   logic [63:0]  key_relay_hash_q;
 
@@ -900,13 +906,24 @@ module ime_top (
     if (!region_reset_n[REGION_REGISTERS]) begin
       load_relay_valid_q <= 1'b0;
       load_relay_slot_q  <= 1'b0;
-      load_apply_valid_q <= 1'b0;
-      load_apply_slot_q  <= 1'b0;
     end else begin
       load_relay_valid_q <= commit_load_valid;
       load_relay_slot_q  <= commit_load_slot;
-      load_apply_valid_q <= load_relay_valid_q;
-      load_apply_slot_q  <= load_relay_slot_q;
+    end
+  end
+
+  (* keep *) logic [7:0] load_apply_valid_q;
+  (* keep *) logic [7:0] load_apply_slot_q;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_load_apply
+    always_ff @(posedge core_clock) begin
+      if (!region_reset_n[lane]) begin
+        load_apply_valid_q[lane] <= 1'b0;
+        load_apply_slot_q[lane]  <= 1'b0;
+      end else begin
+        load_apply_valid_q[lane] <= load_relay_valid_q;
+        load_apply_slot_q[lane]  <= load_relay_slot_q;
+      end
     end
   end
 
@@ -935,7 +952,7 @@ module ime_top (
   end
 
   always @(posedge core_clock) begin
-    if (key_check_armed && load_apply_valid_q)
+    if (key_check_armed && |load_apply_valid_q)
       key_load_stable: assert ({key_relay_cipher_q, key_relay_hash_q} == key_relay_before);
   end
 

@@ -61,7 +61,7 @@ the lanes load a key, the words must equal those of the edge before. It
 runs in every bench run, and from the first edge that finds the relay in
 reset, since gate-level simulation starts from random register states.
 
-We saw it fail on a bad input. A copy of the RTL in which the lanes' load
+It was seen to fail on a bad input. A copy of the RTL in which the lanes' load
 strobe came from the relay stage, as before 425d9c2, failed the assertion in
 all 12 bench runs at the first key load (699 ns), with and without the reset
 guard (``make -f tests/bench.mk bench`` with ``BENCH_ROOT`` on the copy). On
@@ -74,3 +74,19 @@ it: the top's RTL around the lane's netlist starts from random states, and
 the assertion fired before reset had acted. Replayed on that check's own
 build with the guard, the random, overflow and key_commit runs pass from
 the check's seeds 2 and 3.
+
+Since the load strobe's second register became one copy per lane (see the
+specification, Key shadow and commit), the assertion reads the OR of the
+eight copies. A copy of that RTL in which every lane's copy took the strobe
+from the commit stage, one register early, failed the assertion in all 12
+bench runs at the first key load (699 ns); the RTL itself passes all 12
+(``make -f tests/bench.mk bench BENCH_THREADS=3``, 21.3 s of runs), the
+four-state simulation passes, and the sign-off tool's lock, design, bench,
+coverage and mutants checks passed on it (``--only``, 4 threads, 2026-12-28,
+on the work tree on top of 8b47539): lines 99.52% and branches 98.72%,
+mutants 27 of 30 and 17 of 20 in control logic, with six survivors (2, 15,
+25, 95, 100 and 108: the ring index reset, the scan_out gate's enable, the
+context address's reset value and reset, a keystream store reset enable),
+each of a kind that the coverage record argues cannot show at the ports or,
+for the scan_out gate, that the scan bench catches on the netlist. They were
+not traced again.

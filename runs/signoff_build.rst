@@ -293,3 +293,27 @@ report_stage.tcl on ``3_place.odb``) read clk_core setup +11.3 ps at the
 request intake's req_ready register and cfg_clk +51.2 ps, TNS 0, every hold
 check met.
 
+The top's stages of run 4 went on (UTC, 2026-12-28): top-cts took 1,494 s
+and top-grt 2,446 s, with no stop in the repair on the global routes (so
+no new session was needed), 34 slew violations left, and func setup at SS
+on the global routes of -49.1 ps at lane 0's key_load_slot pin, driven from
+the load strobe's single register at the centre of the lane row (the lane's
+setup at that pin is 243 ps), and cfg_clk -17.2 ps at reg_rdata. The
+detailed route started at 08:56 and was still running when the session
+that ran it ended; the build folder did not survive, so run 4 has no top
+result beyond its global route.
+
+Load strobe copies
+------------------
+
+Since then the load strobe's second register is one copy per lane, each
+placed beside its lane's pins (flow/ime_top/register_spots.tcl, key_strobe
+spots, found from the lane's pins through the inverter behind the flop).
+On a top placed in the main checkout on lane views from a placed lane (the
+views that CI makes, so the receive clocks' figures are not the release
+lane's), at SS on placement estimates, every lane's key_load_valid and
+key_load_slot pin had 474.9 to 535.6 ps of setup slack from its copy, and
+the relay register at the centre reached the farthest copies (lanes 0 and
+7) with 218.9 to 235.9 ps. That placement read clk_core setup -25.0 ps at
+the scoreboard's order_line register, a path that the strobe does not
+touch.

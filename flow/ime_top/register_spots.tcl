@@ -17,13 +17,23 @@ set lane_bottom [expr {[$core yMin] + round($::env(PORT_BUFFER_ROW) * $micron)}]
 set ::register_spot_members {}
 
 proc spot_members {block patterns} {
-  set members {}
+  set seeds {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        dict set members [$inst getName] $inst
+        lappend seeds $inst
+        break
       }
     }
+  }
+  return [spot_members_of $seeds]
+}
+
+# The seeds and the logic that feeds only them
+proc spot_members_of {seeds} {
+  set members {}
+  foreach inst $seeds {
+    dict set members [$inst getName] $inst
   }
 
   # Logic that feeds only members joins them
@@ -101,8 +111,11 @@ proc move_to_spot {block name members left bottom columns} {
 }
 
 # The key load relay drives every lane, so it stands at the centre of the
-# row, just above the keep-out and between lanes 3 and 4.
-set relay_members [spot_members $block {key_load_cipher* key_load_hash* key_load_valid* key_load_slot*}]
+# row, just above the keep-out and between lanes 3 and 4: the key words'
+# registers and the load strobe's first register (128 + 64 + 2). The strobe's
+# second register, one copy a lane, stands beside each lane's pins (below).
+set relay_members [spot_members $block {key_load_cipher* key_load_hash* load_relay_valid* load_relay_slot*}]
+require_registers "Key load relay" $relay_members 194
 set relay_columns 20
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 move_to_spot $block key_relay $relay_members [expr {$centre - $relay_columns * $micron / 2}] \
@@ -186,4 +199,57 @@ foreach region {0 1 2 3 4 5 6 7} {
   require_registers "Reset relay of region $region" $region_members 1
   move_to_spot $block reset_relay_region$region $region_members [expr {$clock_x - $micron}] \
     [expr {$tap_y - 2 * $row_height}] 4
+}
+
+# KEY LOAD STROBE COPIES
+# Each lane's key_load_valid and key_load_slot come from a register copy of
+# its own, found from the lane's pins, so that a renamed register cannot
+# escape: the pin's driver, through at most two cells of one input (the
+# inverter behind a flop with an inverted output only), must be a register.
+# Each pair stands in the band right above its lane's key_load_valid pin.
+proc single_input_driver {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+    return NULL
+  }
+  set output [[[lindex $inputs 0] getNet] getFirstOutput]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getInst]
+}
+
+foreach lane {0 1 2 3 4 5 6 7} {
+  set lane_inst [$block findInst u_lane$lane]
+  set seeds {}
+  foreach pin {key_load_valid key_load_slot} {
+    set iterm [$lane_inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      utl::error FLW 982 "Key strobe of lane $lane: u_lane$lane/$pin has no driver."
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set path [list $driver]
+    while {![[$driver getMaster] isSequential] && [llength $path] <= 2} {
+      set driver [single_input_driver $driver]
+      if {$driver eq "NULL"} {
+        break
+      }
+      lappend path $driver
+    }
+    if {$driver eq "NULL" || ![[$driver getMaster] isSequential]} {
+      utl::error FLW 983 "Key strobe of lane $lane: u_lane$lane/$pin is driven by\
+        [join [lmap inst $path {$inst getName}] { from }], with no register within two cells\
+        of one input."
+    }
+    lappend seeds {*}$path
+  }
+  lassign [[$lane_inst findITerm key_load_valid] getAvgXY] found pin_x pin_y
+  move_to_spot $block key_strobe_$lane [spot_members_of $seeds] [expr {$pin_x - 2 * $micron}] \
+    [expr {[[$lane_inst getBBox] yMax] + 12 * $micron}] 4
 }
