@@ -317,3 +317,10 @@ the relay register at the centre reached the farthest copies (lanes 0 and
 7) with 218.9 to 235.9 ps. That placement read clk_core setup -25.0 ps at
 the scoreboard's order_line register, a path that the strobe does not
 touch.
+
+The spots' check was seen to fail on a bad input: on the same top's
+database before global placement, with lane 0's key_load_valid pin
+reconnected to a NAND2 gate's output, register_spots.tcl stopped with
+FLW-0983 ("driven by u_core_registers/_1366_, with no register within two
+cells of one input"); its first form, which took the pin's driver alone,
+stopped on the inverter behind the flop in the same way.
