@@ -3,9 +3,10 @@
 # it with SIGNOFF_MAKE, SIGNOFF_MEASURE, SIGNOFF_THREADS and SIGNOFF_OUT set).
 #
 # The sign-off build: every level from its sources to GDS, stage by stage,
-# then the sign-off runs and the project's own checks. The stages run in
-# order and stop at the first failure; the checks after them all run, and
-# the script fails at the end if any of them failed.
+# then the sign-off runs and the project's own checks (the lane's sign-off
+# runs beside the top's stages). The stages run in order and stop at the
+# first failure; the checks after them all run, and the script fails at the
+# end if any of them failed.
 #
 # RESUMING
 # Each stage that ends well leaves a stamp under build/signoff_stamps that
@@ -68,6 +69,7 @@ fi
 echo "signoff: $(date -u '+%Y-%m-%d %H:%M:%S') start, inputs $digest (build $top_digest, routed ECO $eco_digest, lane $lane_digest), $SIGNOFF_THREADS threads" | tee -a "$log"
 
 ran=0
+lane_signoff=
 # stage NAME COMMAND...: a build stage; stops the script when it fails. A
 # lane stage (lane-*) is stamped with the lane's digest, the routed ECO's
 # stages (top-eco-*, top-final-eco-*, top-tap-report) with the build's
@@ -92,6 +94,10 @@ stage() {
   echo "signoff: $(date -u '+%H:%M:%S') $name: $*" | tee -a "$log"
   if ! "$@"; then
     echo "signoff: $name failed after $(( $(date +%s) - start )) s" | tee -a "$log"
+    if [ -n "$lane_signoff" ] && kill -0 "$lane_signoff" 2> /dev/null; then
+      echo "signoff: waiting for the lane's sign-off beside it to end" | tee -a "$log"
+      wait "$lane_signoff"
+    fi
     exit 1
   fi
   echo "$stamp" > "$stamps/$name"
@@ -135,6 +141,14 @@ stage lane-eco m lane-eco ECO_MODE=shift
 stage lane-final-eco m lane-final
 stage lane-abstract m lane-abstract LANE_VIEW_SOURCE=6_final
 
+# The lane's sign-off reads the lane's own results only, so it runs beside
+# the top's stages, on SIGNOFF_LANE_JOBS threads (4 unless given), and the
+# checks below wait for it. The list of failed checks is cleared before it
+# starts.
+rm -f "$failed_list"
+check signoff-ime_lane signoff run signoff/ime_lane.toml --out "$SIGNOFF_OUT/ime_lane" -j "${SIGNOFF_LANE_JOBS:-4}" &
+lane_signoff=$!
+
 # TOP
 # The routed ECO stage reads parasitics extracted from the routing before it,
 # so top-final runs before it and again after it, and the tap balance reads
@@ -155,8 +169,12 @@ stage top-final-eco-2 m top-final
 stage top-tap-report m top-tap-report
 
 # SIGN-OFF AND CHECKS
-rm -f "$failed_list"
-check signoff-ime_lane signoff run signoff/ime_lane.toml --out "$SIGNOFF_OUT/ime_lane" -j "$SIGNOFF_THREADS"
+# A failed top stage ends the script above, once the lane's sign-off beside
+# it has ended.
+if ! wait "$lane_signoff"; then
+  echo "signoff-ime_lane" >> "$failed_list"
+  echo "signoff: the lane's sign-off beside the top's stages ended abnormally" | tee -a "$log"
+fi
 check signoff-ime_top signoff run signoff/ime_top.toml --out "$SIGNOFF_OUT/ime_top" -j "$SIGNOFF_THREADS"
 for corner in slow fast; do
   # shellcheck disable=SC2086
