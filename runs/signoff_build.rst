@@ -324,3 +324,35 @@ reconnected to a NAND2 gate's output, register_spots.tcl stopped with
 FLW-0983 ("driven by u_core_registers/_1366_, with no register within two
 cells of one input"); its first form, which took the pin's driver alone,
 stopped on the inverter behind the flop in the same way.
+
+Run 5 (8b47539 lane, f6b7afe top)
+=================================
+
+The build folder of run 4 did not survive, so run 5 started from an empty
+folder in a fresh clone, on 8 threads, on 2026-12-28 at 14:46 UTC. The
+key load strobe copies (8308e74) and the lane's sign-off beside the top's
+stages (f6b7afe) were pulled into the clone once the lane's views were
+written; the script, started again at 16:04, passed over every lane stage
+on its stamp and began at the top's synthesis, with the lane's sign-off
+beside it.
+
+=====================  ==========  =====
+stage                  started     s
+=====================  ==========  =====
+lane-synth-floorplan   14:46:57    166
+lane-place             14:49:43    264
+lane-check             14:54:07    1
+lane-cts               14:54:08    100
+lane-grt               14:55:48    267
+lane-route             15:00:15    1,645
+lane-final             15:27:40    173
+lane-eco (shift)       15:30:33    1,744
+lane-final             15:59:37    169
+lane-abstract          16:02:26    98
+top-synth-floorplan    16:04:10    183
+=====================  ==========  =====
+
+The lane took 78 min. Its shift round put in 49 hold buffers (one slew
+buffer besides) and, as in run 4, its route stopped twice with DRT-1231 on
+the FIFO storage flop's SE pin and then on a counter ring flop's SI pin
+(41 and then 68 nets stripped) before the third attempt routed.
