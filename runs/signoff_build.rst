@@ -350,9 +350,41 @@ lane-eco (shift)       15:30:33    1,744
 lane-final             15:59:37    169
 lane-abstract          16:02:26    98
 top-synth-floorplan    16:04:10    183
+top-place              16:07:13    1,161
+top-check              16:26:34    5
+top-cts                16:26:39    1,000
+top-grt                16:43:19    2,519
+top-route              17:25:18
 =====================  ==========  =====
 
 The lane took 78 min. Its shift round put in 49 hold buffers (one slew
 buffer besides) and, as in run 4, its route stopped twice with DRT-1231 on
 the FIFO storage flop's SE pin and then on a counter ring flop's SI pin
 (41 and then 68 nets stripped) before the third attempt routed.
+
+The lane's sign-off, beside the top's placement and clock tree, ended in
+SIGNOFF PASS with 28 checks and the lock compared, in 1,881 s on 4 threads
+(runs/signoff/ime_lane_run5.txt); its verdict and every figure are those of
+run 4's lane (setup 0 ns, hold +0.2 ps, die 10,027 um², 32,075 synthesized
+cells, 17 exceptions), which the same lane inputs built.
+
+On the placed top (placement estimates, func mode, SS, report_stage.tcl on
+``3_place.odb``) clk_core setup read -31.7 ps at the scoreboard's
+order_line register (21 cells deep from choice_valid, TNS -202.0 ps),
+cfg_clk +55.7 ps, every hold check met; each lane's key_load_valid and
+key_load_slot pin had over 500 ps of setup slack from its strobe copy.
+
+The global route took the way round GRT-0183 for the first time in ``make
+signoff``. The first session finished the repair of slew (792 violations,
+1,082 buffers in 773 nets) and stopped on GRT-0183 at the start of
+repair_timing (28 min). The new session with the repair on the stopped
+database (14 min) found 239 slew violations and put in 301 buffers, and
+repair_timing (305 endpoints short, -685.2 ps worst at first) put in 77
+buffers and resized 533 cells, and ended well. On its global routes
+(func mode, SS, report_stage.tcl on ``5_1_grt.odb``): clk_core setup
++13.0 ps at the scoreboard's result_valid register, TNS 0, every hold check
+met, six slew violations left (the worst 711.7 ps on a wire buffer's input
+against 320 ps; one lane pin, lane 0's key_load_cipher[105], at 160.5 ps
+against 150 ps). The key strobe path, -49.1 ps at this point of run 4, no
+longer appears among the worst.
+
