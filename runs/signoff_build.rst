@@ -385,6 +385,7 @@ buffers and resized 533 cells, and ended well. On its global routes
 +13.0 ps at the scoreboard's result_valid register, TNS 0, every hold check
 met, six slew violations left (the worst 711.7 ps on a wire buffer's input
 against 320 ps; one lane pin, lane 0's key_load_cipher[105], at 160.5 ps
-against 150 ps). The key strobe path, -49.1 ps at this point of run 4, no
-longer appears among the worst.
+against 150 ps). The key strobe, -49.1 ps at this point of run 4, now
+reaches every lane pin with at least 511.4 ps of setup slack from its copy,
+and the relay register reaches the copies with at least 162.2 ps.
 
