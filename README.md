@@ -38,16 +38,20 @@ ordering run catches survivor 28 of that mutants run (coverage record). Its
 six other survivors resemble those that the coverage record shows to be
 unobservable at the ports, and were not traced again.
 
-`make signoff` from a clean checkout has not yet run to its end. Run 3
-(runs/signoff_build.rst) stopped at the top's global route on GRT-0183, a
-known fault of the installed OpenROAD's global router. Since e8f2a8c and
-144fb91 such a stop ends its session and `make top-grt` routes the stopped
-database again in a new session, with the repair and then without it; on
-run 3's database a new session with the repair ended well. Run 4 built the
-lane on the current lane sources, whose sign-off ended in SIGNOFF PASS (28
-checks, runs/signoff/ime_lane_run4.txt), and was building the top on
-144fb91 when these records were written. Release 1.0 has not been made (see
-"Closed and open").
+`make signoff` from a clean checkout has not yet run to its end. Run 5
+(runs/signoff_build.rst), on f6b7afe, built the lane in 78 min on 8
+threads and signed it off beside the top's stages (SIGNOFF PASS, 28 checks,
+runs/signoff/ime_lane_run5.txt, every figure as in run 4). Since 8308e74
+the lanes' key load strobe comes from one register copy per lane placed
+beside its pins, where one register at the centre of the lane row had
+missed setup into lane 0 by -49.1 ps at SS on run 4's global routes; on
+run 5's global routes every lane's strobe pins have at least 511 ps of
+setup slack and the top's func setup at SS reads +13.0 ps (TNS 0). The
+global route took the way round GRT-0183 (e8f2a8c, 144fb91), a known fault
+of the installed OpenROAD's global router: the first session stopped and a
+new session with the repair ended well. Run 5 was routing the top when
+these records were written. Release 1.0 has not been made (see "Closed and
+open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
 
@@ -67,7 +71,7 @@ measured" means no run has produced the figure yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the lane of `make signoff` run 4 (setup 0, hold +0.2 ps; the lock compared); the lane of run 3, before the clock gate change and the key check's reset guard: SIGNOFF FAIL, 25 checks passing | signoff_build record, runs/signoff/ime_lane_run4.txt, 144fb91; runs/signoff/ime_lane_run3.txt, b6797cd |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the lanes of `make signoff` runs 4 and 5, the same figures (setup 0, hold +0.2 ps; the lock compared); the lane of run 3, before the clock gate change and the key check's reset guard: SIGNOFF FAIL, 25 checks passing | signoff_build record, runs/signoff/ime_lane_run5.txt (f6b7afe, lane inputs of 8b47539), runs/signoff/ime_lane_run4.txt (144fb91); runs/signoff/ime_lane_run3.txt, b6797cd |
 | lane die | 10,650 um² | 140.67 x 71.28 um = 10,027 um², core 138.51 x 69.12 um | lane closure record, 5578dd4 |
 | lane cells | about 33,000 planned (8 S-boxes) | 32,075 synthesized | lane closure record, abdde22 |
 | clk_core insertion, lane | 180 ps budget | 178.6 ps at SS, 111.6 ps at FF, routed and extracted, before the ECO round | lane closure record, 5578dd4 |
@@ -150,7 +154,10 @@ the registers behind the keystream store's clock gates (510467e); the
 global route's new sessions after a stop of the repair (e8f2a8c, 144fb91);
 a digest for the top's stages before the routed ECO stage that leaves out
 that stage's own scripts, so that a change to the routed ECO alone resumes
-`make signoff` at its first pass (e915efa).
+`make signoff` at its first pass (e915efa); the key load strobe's second
+register as one copy per lane beside the lane's pins (8308e74, measured on
+run 5's global routes); the lane's sign-off beside the top's stages in
+`make signoff` (f6b7afe).
 
 Open:
 
@@ -163,15 +170,15 @@ Open:
   and flat timing in shift mode (-52.6 ps at SS and -76.0 ps at FF on
   ime_top_c19a, all at lane D pins that scan_en deselects).
 - `make signoff` from a clean checkout (runs/signoff_build.rst) has not
-  reached its end. Run 3 stopped at the top's global route on GRT-0183 (heap
-  underflow in the global router's incremental pass during the repair on
-  the global routes), a known fault of the installed OpenROAD. The way
-  round (e8f2a8c, 144fb91) ran by hand on run 3's clock tree database: the
-  stop repeated in the first session, and a new session with the repair on
-  the stopped database ended well (40 slew violations left, func setup
-  -77.4 ps at SS at a lane's key_load_slot pin on run 3's RTL). Run 4's
-  lane passed sign-off; its top was being built on 144fb91 when these
-  records were written.
+  reached its end. Run 5 signed off the lane and passed the top's global
+  route (+13.0 ps func setup at SS, six slew violations left for the
+  routed ECO stage) and was in the top's detailed route when these records
+  were written. The whole run is long (on 8 threads the lane 78 min and
+  the top to its global route 1 h 21 min in run 5; the top's detailed
+  route took 52 to 60 min and a routed ECO pass about an hour in earlier
+  builds, and the stage runs two; the top's sign-off 32 to 75 min), and
+  the build folders of runs 2 and 4 were lost before those runs ended, so
+  no run has yet gone from a clean checkout to the top's sign-off.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
@@ -184,12 +191,12 @@ Open:
 
 Release 1.0 has not been made. It needs SIGNOFF PASS at both levels from
 `make signoff` on a clean checkout, the project's scripts passing, and
-`signoff run ... --release` at each level. No level built from the current
-sources is signed off, flat timing is unmeasured on them, and no run of
-`make signoff` has reached its end (runs/signoff_build.rst). The lane takes
-68 to 96 min, the top's flow to its global route about 1.5 hours, and its
-detailed route and two ECO passes several hours more; a run that stops
-resumes from its stamps.
+`signoff run ... --release` at each level. The lane built from the current
+sources is signed off (run 5), the top built from them is not, flat timing
+is unmeasured on them, and no run of `make signoff` has reached its end
+(runs/signoff_build.rst). The lane takes 68 to 96 min, the top's flow to
+its global route about 1.5 hours, and its detailed route and two ECO
+passes several hours more; a run that stops resumes from its stamps.
 When the release is made, this section will name the release commit and its
 run record under `runs/`.
 
