@@ -354,7 +354,10 @@ top-place              16:07:13    1,161
 top-check              16:26:34    5
 top-cts                16:26:39    1,000
 top-grt                16:43:19    2,519
-top-route              17:25:18
+top-route              17:25:18    3,886
+top-final              18:30:04    485
+measure-lane-eco       18:38:09    21
+top-eco-1              18:38:30
 =====================  ==========  =====
 
 The lane took 78 min. Its shift round put in 49 hold buffers (one slew
@@ -388,4 +391,22 @@ against 320 ps; one lane pin, lane 0's key_load_cipher[105], at 160.5 ps
 against 150 ps). The key strobe, -49.1 ps at this point of run 4, now
 reaches every lane pin with at least 511.4 ps of setup slack from its copy,
 and the relay register reaches the copies with at least 162.2 ps.
+
+The top's detailed route ended with 0 violations in 64 min on 8 threads
+(peak 27.7 GB). On a copy of the routed top before the routed ECO stage
+(``6_final.odb`` of top-final, extracted by report_stage.tcl, 3 threads):
+
+- func mode at SS: clk_core setup -18.1 ps at the scoreboard's
+  result_valid register, on that one endpoint (TNS -18.1 ps); cfg_clk
+  +106.5 ps; every hold check met; 12 slew violations.
+- shift mode at FF: hold -121.9 ps at a reg_rdata register's SI pin (TNS
+  -644.1 ps), which the routed ECO stage's shift round repairs; 21 slew
+  violations.
+- clk_core insertion at SS from 462.4 to 618.3 ps over top, banks and
+  lanes' pins, skew 155.9 ps (the routed ECO stage's tap balance and its
+  repair of the spine follow).
+
+runs/ime_top_run5_routed.png is this routed top (``make top-picture`` on
+the copy's DEF): the eight lanes along the south edge with the keep-out
+between lanes 3 and 4, the bank pairs above them and the clk_core spine.
 
