@@ -402,9 +402,12 @@ The top's detailed route ended with 0 violations in 64 min on 8 threads
 - shift mode at FF: hold -121.9 ps at a reg_rdata register's SI pin (TNS
   -644.1 ps), which the routed ECO stage's shift round repairs; 21 slew
   violations.
-- clk_core insertion at SS from 462.4 to 618.3 ps over top, banks and
-  lanes' pins, skew 155.9 ps (the routed ECO stage's tap balance and its
-  repair of the spine follow).
+- clk_core insertion at SS: 462.4 to 618.3 ps at the top's own sinks,
+  482.2 to 574.2 ps at the banks and 463.8 to 545.9 ps at the lanes' clock
+  pins, whose registers add 120.4 to 169.5 ps (the report's skew over those
+  sinks and pins, 155.9 ps); the routed ECO stage's tap balance and its
+  repair of the spine follow, and make measure-top gives the figures over
+  top and lanes.
 
 runs/ime_top_run5_routed.png is this routed top (``make top-picture`` on
 the copy's DEF): the eight lanes along the south edge with the keep-out
