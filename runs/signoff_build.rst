@@ -357,7 +357,9 @@ top-grt                16:43:19    2,519
 top-route              17:25:18    3,886
 top-final              18:30:04    485
 measure-lane-eco       18:38:09    21
-top-eco-1              18:38:30
+top-eco-1              18:38:30    3,707
+top-final-eco-1        19:40:18    459
+top-eco-2              19:47:57
 =====================  ==========  =====
 
 The lane took 78 min. Its shift round put in 49 hold buffers (one slew
@@ -412,4 +414,46 @@ The top's detailed route ended with 0 violations in 64 min on 8 threads
 runs/ime_top_run5_routed.png is this routed top (``make top-picture`` on
 the copy's DEF): the eight lanes along the south edge with the keep-out
 between lanes 3 and 4, the bank pairs above them and the clk_core spine.
+
+First pass of the routed ECO stage
+----------------------------------
+
+The first pass's tap balance gave 9 spine buffers the SL flavour, added 14
+branch buffers (branch clock_registers_3, at 481.8 to 576.5 ps against a
+bound of 491.5 ps, was kept as it was) and took 50 buffers out of the
+lanes' scan_clk delay chains (each lane's receive registers then within
+-4.4 to 15.6 ps of its core registers, from 145.5 to 175.2 ps). The shift
+round put in 43 slew buffers (one net split by hand into nine groups) and
+234 hold buffers, the func round 121 hold buffers and resized five cells
+for setup. The route's first attempt stopped after 14 min with DRT-1231 on
+the SE pin of a request intake register; the second, with that pin's and
+its neighbours' nets stripped, routed to 0 violations in 40 min, and the
+spine clearance check named no net, so no clearance round ran.
+
+On a copy of the top after top-final-eco-1 (report_stage.tcl, 2 threads,
+extracted):
+
+- func mode at SS: clk_core setup +20.2 ps (at the scoreboard's
+  result_valid register), cfg_clk +106.6 ps, TNS 0, every hold check met,
+  no slew violation.
+- func mode at FF: setup +192.2 ps, hold +6.1 ps (a bank's read address
+  pin) and +18.3 ps at the reg_rdata outputs, no slew violation.
+- shift mode at FF: hold -73.8 ps at a reg_rdata register's SI pin (TNS
+  -126.3 ps), no slew violation; the second pass's shift round works on it.
+
+``make measure-top CORNER=slow`` on the same copy, with the lane's final
+database and its slow figures: **CLOCK REPORT FAIL**, two figures over
+their limit. clk_core insertion over top and lanes 615.8 ps (limit
+600 ps), at the top's own registers (late 502.5 to 615.8 ps); the lanes'
+clock pins 555.1 to 570.5 ps late, and the lanes' share 172.1 ps. Skew over
+top and lanes 106.8 ps without derate (limit 100 ps; derated spread
+175.7 ps). The rx figures pass on every lane from the top's ports
+(insertion 192.4 to 192.8 ps, capture spread 3.7 ps, pin-to-D spread 19.9
+to 22.0 ps, against 200, 30 and 60 ps), the SLVT share is 1.6% (1,022 of
+63,670 cells) and the lane's utilization 47.0%. The measurement at FF, the
+flat timing and the scan shift were not run on this pass.
+
+The second pass (top-eco-2) started at 19:47: its tap balance added 4
+branch buffers, its shift round 68 hold buffers and its func round 4, and
+its route was running when this record was written.
 
