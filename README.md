@@ -49,8 +49,14 @@ run 5's global routes every lane's strobe pins have at least 511 ps of
 setup slack and the top's func setup at SS reads +13.0 ps (TNS 0). The
 global route took the way round GRT-0183 (e8f2a8c, 144fb91), a known fault
 of the installed OpenROAD's global router: the first session stopped and a
-new session with the repair ended well. Run 5 was routing the top when
-these records were written. Release 1.0 has not been made (see "Closed and
+new session with the repair ended well. The top's detailed route ended
+with 0 violations, and after the first routed ECO pass the top read func
+setup +20.2 ps at SS and hold +6.1 ps at FF, no slew violation in either
+mode, and shift hold -73.8 ps at FF, which the second pass repairs; `make
+measure-top` at SS on that pass fails on clk_core insertion (615.8 ps
+against 600 ps) and skew (106.8 ps against 100 ps) at the top's own
+registers, while the rx figures pass on every lane. Run 5 was in its
+second routed ECO pass when these records were written. Release 1.0 has not been made (see "Closed and
 open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
@@ -88,10 +94,10 @@ measured" means no run has produced the figure yet.
 | clk_core setup at SS, top, placed | 1.0 GHz | +16.0 ps (ideal clocks) | top_spine, 921aef6 |
 | clk_core setup at SS, top, routed | 1.0 GHz | met by sign-off at every corner in both modes after four ECO passes and the wire ECO (+11.7 ps at SS by the flow's timing); -229.7 ps (147 endpoints) on the spine build before them | top_eco (build ime_top_c18), 5708ec5 |
 | hold, top, routed | 0 ps | every hold check passes by sign-off in both modes at SS, TT and FF, the reg_rdata outputs included (+6.8 ps at FF by the flow's timing) | top_eco (ime_top_c18), 5708ec5 |
-| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage) | top_eco (ime_top_c18), 5708ec5 |
-| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps | top_eco (ime_top_c18), 5708ec5 |
-| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF | top_eco (ime_top_c18), 5708ec5 |
-| SLVT share, top | 32% | 2.1% (1,314 of 61,812 cells) | top_eco (ime_top_c18), 5708ec5 |
+| clk_core insertion, top and lanes | 600 ps | 590.1 ps at SS, 405.5 ps at FF, routed and extracted (627.2 ps at SS on the spine build before the ECO stage); `make signoff` run 5 after its first routed ECO pass: 615.8 ps at SS, over (FF not read) | top_eco (ime_top_c18), 5708ec5; signoff_build record (run 5), f6b7afe |
+| clk_core skew, top and lanes | 100 ps | 89.6 ps at SS, 74.0 ps at FF without derate; derated spread 161.5 / 120.5 ps; run 5 after its first routed ECO pass: 106.8 ps at SS, over (derated 175.7 ps) | top_eco (ime_top_c18), 5708ec5; signoff_build record (run 5), f6b7afe |
+| rx figures from the top's ports, every lane | 200 / 30 / 60 ps | insertion 191.8 to 192.1 ps SS, 115.8 to 115.9 ps FF; capture spread 3.8 / 3.4 ps; pin-to-D spread 21.0 to 22.1 ps SS, 10.6 to 11.2 ps FF; run 5 after its first routed ECO pass, SS: 192.4 to 192.8 ps, 3.7 ps, 19.9 to 22.0 ps | top_eco (ime_top_c18), 5708ec5; signoff_build record (run 5), f6b7afe |
+| SLVT share, top | 32% | 2.1% (1,314 of 61,812 cells); run 5 after its first routed ECO pass: 1.6% (1,022 of 63,670) | top_eco (ime_top_c18), 5708ec5; signoff_build record (run 5), f6b7afe |
 | flat timing across the hierarchy | no violation in either mode at SS and FF | not met. ime_top_c18: functional setup at SS -70.4 ps (TNS -6.5 ns) inside lane 7 behind slow edges at its key pins; functional at FF passes (setup +185.4 ps, hold +6.3 ps); shift hold -275.0 ps SS, -153.3 ps FF inside the lanes. ime_top_c19a (lane-pin split, resets held in shift, scan clock trim): functional setup at SS -95.9 ps (TNS -6.0 ns) inside lane 0 behind the key broadcast; FF passes (+228.2 / +6.3 ps); shift hold -52.6 ps SS, -76.0 ps FF, all at lane D pins that scan_en deselects | top_eco, measurements (ime_top_c18 at 5708ec5; ime_top_c19a at b3cb559) |
 | edge at a lane input pin | 150 ps at SS (the views' max_transition since c58dba5) | ime_top_c18: 638 pins over, worst 1,350.5 ps; ime_top_c19a: 84 pins over by sign-off, worst 1,355.1 ps at lane 4's scan_in[1] (the 12 worst are scan_in pins) | measurements, sign-off of ime_top_c19a, b3cb559 |
 | scan shift, every chain | all chains | 112 of 112 checks pass on the final netlists | top_eco (ime_top_c18), 5708ec5 |
@@ -172,8 +178,13 @@ Open:
 - `make signoff` from a clean checkout (runs/signoff_build.rst) has not
   reached its end. Run 5 signed off the lane and passed the top's global
   route (+13.0 ps func setup at SS, six slew violations left for the
-  routed ECO stage) and was in the top's detailed route when these records
-  were written. The whole run is long (on 8 threads the lane 78 min and
+  routed ECO stage), routed the top with 0 violations and was in the
+  second routed ECO pass when these records were written. After the first
+  pass, clk_core insertion (615.8 ps) and skew (106.8 ps) over top and
+  lanes were over their limits at SS, at the top's own registers; region
+  3's branch, which holds the core registers and the key relay at the
+  centre of the lane row, spread from 481.8 to 576.5 ps and the tap
+  balance left it as it was. The whole run is long (on 8 threads the lane 78 min and
   the top to its global route 1 h 21 min in run 5; the top's detailed
   route took 52 to 60 min and a routed ECO pass about an hour in earlier
   builds, and the stage runs two; the top's sign-off 32 to 75 min), and
