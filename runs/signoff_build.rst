@@ -453,6 +453,13 @@ to 22.0 ps, against 200, 30 and 60 ps), the SLVT share is 1.6% (1,022 of
 63,670 cells) and the lane's utilization 47.0%. The measurement at FF, the
 flat timing and the scan shift were not run on this pass.
 
+The latest clk_core sinks on that copy (late arrivals at SS with the
+derates, read from every clk_core register clock pin with OpenSTA) are
+lane 3's delivery registers in the request intake (lane_req_addr,
+lane_req_line and lane_req_entry of lane 3, 615.1 to 615.8 ps), which the
+region table puts in region 3, on the branch that the tap balance kept as
+it was. Why that branch runs late was not traced further.
+
 The second pass (top-eco-2) started at 19:47: its tap balance added 4
 branch buffers, its shift round 68 hold buffers and its func round 4, and
 its route was running when this record was written.
