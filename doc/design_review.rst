@@ -229,9 +229,13 @@ names what is to show the fix, and the results are recorded with the runs.
      - Three stages of about 195 um, 220 ps for the spine and 520 ps in all.
        The latest register of the first routed top is traced and given its
        row, and the lane's views are characterized with the tap buffer's
-       output slew.
+       output slew. The latest registers of make signoff run 5's routed top
+       stood under tap 3, whose tree, with tap 4's, held most of the top's
+       registers and reached them 38 to 41 ps after the lanes' mean already
+       at the tree stage: the registers nearer to the die's centre than to
+       any tap now hang on a branch of their own beside the spine's root.
      - ``make measure-top`` at SS and FF on the routed top, insertion at most
-       600 ps
+       600 ps; the tree stage's balance log (FLW-0915, FLW-0986)
    * - CR-4
      - Two balanced branches of 450 ps each differ by 43 ps read with the
        launch late and the capture early, so a 70 ps tree plus 30 ps from

@@ -53,14 +53,15 @@ proc delay_ahead {inst delay_buffer round} {
 }
 
 # One buffer is put in first to measure a step, then the rest in one go.
-proc delay_branch {inst pins gap delay_buffer} {
+# FIRST numbers the new buffers after those of an earlier call.
+proc delay_branch {inst pins gap delay_buffer {first 0}} {
   set start [mean_late_arrival $pins]
-  delay_ahead $inst $delay_buffer 0
+  delay_ahead $inst $delay_buffer $first
   estimate_parasitics -placement
   set step [expr {[mean_late_arrival $pins] - $start}]
   set count [expr {max(1, int(round($gap / $step)))}]
   for {set round 1} {$round < $count} {incr round} {
-    delay_ahead $inst $delay_buffer $round
+    delay_ahead $inst $delay_buffer [expr {$first + $round}]
   }
   estimate_parasitics -placement
   return $count
@@ -102,6 +103,25 @@ foreach branch $::clock_branches {
     [[$lane_pin getInst] getName] [mean_late_arrival [list $lane_clock]] [get_property $lane_clock slew_max_rise] \
     $lane_arrival $register_arrival [llength $registers]]
 }
+# A centre branch (clock_spine.tcl) is brought to the same mean.
+foreach branch $::centre_branches {
+  set register_buffer [lindex $branch 1]
+  set registers [branch_sinks [get_pins "[$register_buffer getName]/Y"]]
+  set register_arrival [mean_late_arrival $registers]
+  set start_arrival $register_arrival
+  # The first buffer, on the root's net, takes more delay than the rest of
+  # the chain, so the chain falls short of the gap measured by it (37 ps of
+  # 284 ps at the tree of make signoff run 6) and is lengthened again, at
+  # most three times.
+  set chain 0
+  for {set round 0} {$round < 3 && $lane_arrival - $register_arrival > max($::env(CLOCK_BALANCE_TOLERANCE), 12.5)} {incr round} {
+    incr chain [delay_branch $register_buffer $registers [expr {$lane_arrival - $register_arrival}] $delay_buffer $chain]
+    set register_arrival [mean_late_arrival $registers]
+  }
+  incr added $chain
+  utl::info FLW 986 [format "Clock balance %s: lanes' mean %.1f ps, registers %.1f ps before, %.1f ps now, %d sinks, %d delay buffers." \
+    [$register_buffer getName] $lane_arrival $start_arrival $register_arrival [llength $registers] $chain]
+}
 
 # CFG_CLK TREE IN SHIFT MODE
 # The top's chains run through cfg_clk and clk_core registers alike, and in
@@ -118,6 +138,9 @@ foreach pin [all_registers -clock cfg_clk -clock_pins] {
 set core_registers {}
 foreach branch $::clock_branches {
   lappend core_registers {*}[branch_sinks [get_pins "[[lindex $branch 2] getName]/Y"]]
+}
+foreach branch $::centre_branches {
+  lappend core_registers {*}[branch_sinks [get_pins "[[lindex $branch 1] getName]/Y"]]
 }
 set_case_analysis 1 [get_ports test_mode]
 set cfg_muxes {}

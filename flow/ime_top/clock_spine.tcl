@@ -138,6 +138,26 @@ set half [expr {[llength $lane_pins] / 2}]
 spine_branch [[$root findITerm Y] getNet] $centre [lrange $lane_pins 0 [expr {$half - 1}]]
 spine_branch [[$root findITerm Y] getNet] $centre [lrange $lane_pins $half end]
 
+# CENTRE BRANCH
+# Most of the top's registers stand in the column above the keep-out, between
+# lanes 3 and 4, under the spine's root: hung on the nearest tap by x, taps 3
+# and 4 took 2,937 and 3,730 sinks and the other six 101 to 1,081 (tree stage
+# of make signoff run 6), their trees were six buffers deep against three to
+# five (the branch buffer counted), and they reached their registers 38 to 41 ps after the lanes' mean,
+# where the balance can only add delay. With CLOCK_CENTRE_BRANCH = 1 a
+# register buffer beside the root, driven by the root's output, takes the
+# sinks nearer to the die's centre than to any tap, so that their deep tree
+# starts well ahead of the taps (363.6 ps to its registers against the
+# lanes' mean of 647.6 ps on run 6's placed top); the lane balance then
+# delays it to the lanes' mean like every other register branch.
+set ::centre_branches {}
+if {[info exists ::env(CLOCK_CENTRE_BRANCH)] && $::env(CLOCK_CENTRE_BRANCH)} {
+  set centre_y [expr {$::spine_y - $row_height}]
+  set centre_buffer [new_buffer clock_registers_[llength $::clock_branches] $::spine_buffer $centre $centre_y]
+  [$centre_buffer findITerm A] connect [[$root findITerm Y] getNet]
+  lappend ::centre_branches [list $centre $centre_buffer]
+}
+
 # REGISTERS TO THEIR NEAREST TAP
 foreach iterm $sinks {
   if {[[[$iterm getInst] getMaster] getName] eq "ime_lane"} {
@@ -145,10 +165,13 @@ foreach iterm $sinks {
   }
   lassign [$iterm getAvgXY] found x y
   set nearest {}
-  foreach branch $::clock_branches {
-    set distance [expr {abs([lindex $branch 0] - $x)}]
+  # Each candidate: its x and its register buffer.
+  set candidates [lmap branch $::clock_branches {list [lindex $branch 0] [lindex $branch 2]}]
+  foreach candidate [concat $candidates $::centre_branches] {
+    lassign $candidate branch_x register_buffer
+    set distance [expr {abs($branch_x - $x)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [[[lindex $branch 2] findITerm Y] getNet]]
+      set nearest [list $distance [[$register_buffer findITerm Y] getNet]]
     }
   }
   $iterm connect [lindex $nearest 1]
@@ -187,10 +210,13 @@ set clock_nets [list [$cfg_clock getName] [$scan_clock getName]]
 foreach branch $::clock_branches {
   lappend clock_nets [[[[lindex $branch 2] findITerm Y] getNet] getName]
 }
+foreach branch $::centre_branches {
+  lappend clock_nets [[[[lindex $branch 1] findITerm Y] getNet] getName]
+}
 # The builder's repair of long clock wires is left out: on the estimated M5
 # wire it cut each 195 um spine segment into two or three, which doubled the
 # spine's stages. post_cts.tcl repairs the other long clock roots.
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
   -no_insertion_delay -clk_nets $clock_nets]
-utl::info FLW 911 "Clock spine: [expr {$::spine_count + 1}] buffers, [llength $::clock_branches] taps, [llength $::bank_clock_pins] bank clock pins held back."
+utl::info FLW 911 "Clock spine: [expr {$::spine_count + 1}] buffers, [llength $::clock_branches] taps, [llength $::centre_branches] centre branches, [llength $::bank_clock_pins] bank clock pins held back."

@@ -84,6 +84,9 @@ export CLOCK_TAP_BUFFER    = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 export CLOCK_LANE_LIB      = $(LANE_VIEWS)/ime_lane_slow.lib
 export CLOCK_BALANCE_TOLERANCE = 10
+# A register branch beside the root for the registers nearer to the die's
+# centre than to any tap (clock_spine.tcl).
+export CLOCK_CENTRE_BRANCH ?= 1
 # Leaf balance after the lane balance (leaf_balance.tcl), off: at the tree it
 # narrowed the leaves but not the routed spread between taps.
 export CLOCK_LEAF_BALANCE ?= 0

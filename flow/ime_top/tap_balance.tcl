@@ -182,8 +182,18 @@ foreach tap [get_cells clock_spine_*] {
     }
   }
 }
-if {[dict size $branches] != 16} {
-  utl::error FLW 950 "[dict size $branches] branch buffers found below the spine, not 16."
+# Two for each lane, and one for each centre branch beside the root
+# (clock_spine.tcl), whose buffers are numbered after the lanes' taps.
+set lane_count [llength [lane_taps]]
+set centre_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_registers_(\d+)$} [$inst getName] -> number] && $number >= $lane_count} {
+    incr centre_count
+  }
+}
+set branch_count [expr {2 * $lane_count + $centre_count}]
+if {[dict size $branches] != $branch_count} {
+  utl::error FLW 950 "[dict size $branches] branch buffers found below the spine, not $branch_count."
 }
 
 proc window {branch} {
