@@ -464,3 +464,93 @@ The second pass (top-eco-2) started at 19:47: its tap balance added 4
 branch buffers, its shift round 68 hold buffers and its func round 4, and
 its route was running when this record was written.
 
+
+The build folder of run 5 did not survive to the next working session, so
+the second pass's route, the top's sign-off and the project's checks of
+run 5 were not reached.
+
+Run 6 (d5e28d7), to the top's global route
+==========================================
+
+Run 5's build folder was lost, so run 6 started from an empty folder in a
+fresh clone on 2026-12-28 at 20:21 UTC, on 8 threads, on the sources of
+run 5 with its records. It ran on a slower machine of the same kind (15
+cores at 2.0 GHz): each stage took 1.6 to 2.2 times as long as in run 5.
+
+=====================  ==========  =====
+stage                  started     s
+=====================  ==========  =====
+lane-synth-floorplan   20:21:08    337
+lane-place             20:26:45    599
+lane-check             20:36:44    4
+lane-cts               20:36:48    205
+lane-grt               20:40:13    435
+lane-route             20:47:28    3,222
+lane-final             21:41:10    263
+lane-eco (shift)       21:45:33    3,908
+lane-final             22:50:41    275
+lane-abstract          22:55:16    122
+top-synth-floorplan    22:57:18    349
+top-place              23:03:07    2,339
+top-check              23:42:06    9
+top-cts                23:42:15    1,791
+top-grt                00:12:06
+=====================  ==========  =====
+
+The lane took 2 h 36 min, against 78 min in run 5; its shift round put in
+49 hold buffers and one slew buffer and routed in three attempts after
+DRT-1231 on the same two pins as in runs 4 and 5. Its sign-off beside the
+top's stages ended in SIGNOFF PASS in 3,145 s on 4 threads
+(runs/signoff/ime_lane_run6.txt), with the
+figures of runs 4 and 5 (die 140.67 x 71.28 um, 32,075 synthesized cells,
+setup 0 ns, hold +0.221 ps at FF, IR drop 0.18%). At this speed the whole
+of ``make signoff`` takes about 14 hours, so run 6 cannot reach its end
+within one working session, and no build folder has yet outlived one.
+
+The top's tree stage
+--------------------
+
+The tree stage's balance log (FLW-0915) gave the cause of run 5's late
+registers. Each top register hangs under the tap nearest it in x, and most
+of the top's logic stands in the column above the keep-out, between lanes 3
+and 4, under the spine's root: taps 3 and 4 took 2,937 and 3,730 clock
+sinks, the other six 101 to 1,081. Their trees were six buffers deep (the
+branch buffer counted) against three to five, and their registers' mean
+arrival was 687.6 and 684.3 ps against the lanes' mean of 646.7 ps (SS,
+placement estimates, no derate), which the balance, since it only adds
+delay, left as built. Read branch by branch on the database of the tree
+stage (an OpenSTA probe of each register branch, same settings), tap 3's
+registers spread over 664.1 to 709.0 ps and tap 4's over 656.3 to
+697.0 ps, while the other branches' lay within 612.2 to 666.2 ps and the
+lanes' pins at 487.9 to 501.4 ps. This is the branch whose lane-3 delivery
+registers set run 5's routed insertion of 615.8 ps.
+
+911021c gives the registers nearer to the die's centre than to any tap a
+register branch of their own beside the root, driven by the root's output,
+and the tree stage delays it to the lanes' mean like the other branches.
+The tree stage was run with it on a copy of run 6's placed top (4 threads,
+2,128 s): the centre branch took 3,504 sinks as the balance counts them
+(3,262 register clock pins as the probe counts them, through the clock
+gates), and taps 3 and 4 kept 1,224 and 1,940; the centre's registers came
+at 363.6 ps before their delay chain and at 659.1 ps behind 12 delay
+buffers (FLW-0986), and every tap's register mean lay within 635.0 to
+659.6 ps, against the lanes' mean of 647.6 ps.
+
+=====================================  =================  =================
+on the tree stage's database (SS)      run 6 as built     with 911021c
+=====================================  =================  =================
+top registers, earliest to latest      612.2 to 709.0 ps  615.4 to 667.4 ps
+deepest register tree                  6 (taps 3, 4)      6 (centre), taps 5
+clk_core setup, worst (func)           -56.5 ps           -49.2 ps
+clk_core setup TNS (func)              -3,649.3 ps        -150.0 ps
+clk_core hold, worst (func, SS)        +45.7 ps           +17.7 ps
+hold buffers at the tree stage         6,999 (cap)        7,003 (cap)
+=====================================  =================  =================
+
+The timing rows are report_stage.tcl at SS in func mode on placement
+estimates (1 thread each). Both tree stages stopped their hold repair at
+the buffer cap (RSZ-0060, FLW-0919) with shift hold at a reg_rdata
+register's SI pin at -103.1 and -111.1 ps, which the routed ECO stage's
+shift round repairs, as in run 5. The tap balance's count of the centre
+branch (tap_balance.tcl) has not run yet, since no routed top has been
+built with it.

@@ -55,9 +55,23 @@ setup +20.2 ps at SS and hold +6.1 ps at FF, no slew violation in either
 mode, and shift hold -73.8 ps at FF, which the second pass repairs; `make
 measure-top` at SS on that pass fails on clk_core insertion (615.8 ps
 against 600 ps) and skew (106.8 ps against 100 ps) at the top's own
-registers, while the rx figures pass on every lane. Run 5 was in its
-second routed ECO pass when these records were written. Release 1.0 has not been made (see "Closed and
-open").
+registers, while the rx figures pass on every lane. Run 5's build folder
+was lost in its second routed ECO pass.
+
+Run 6 (d5e28d7) signed off the lane again (SIGNOFF PASS, the same figures)
+and reached the top's global route, on a machine that took 1.6 to 2.2
+times as long a stage as run 5's, about 14 hours for the whole of `make
+signoff`. Its tree stage showed why the clk_core insertion runs over: each
+top register hung under the tap nearest it, and taps 3 and 4, beside the
+column above the keep-out where most of the top's logic stands, took 2,937
+and 3,730 clock sinks in trees six buffers deep, 38 to 41 ps after the
+lanes' mean register arrival. Since 911021c the registers nearer to the
+die's centre than to any tap hang on a branch of their own beside the
+spine's root; on a copy of run 6's placed top the tree stage then clocked
+the top's registers at 615.4 to 667.4 ps, where they had been at 612.2 to
+709.0 ps (SS, placement estimates, no derate), and func setup TNS after
+the tree went from -3,649 to -150 ps. No routed top has been built with
+it yet. Release 1.0 has not been made (see "Closed and open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
 
@@ -77,7 +91,7 @@ measured" means no run has produced the figure yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the lanes of `make signoff` runs 4 and 5, the same figures (setup 0, hold +0.2 ps; the lock compared); the lane of run 3, before the clock gate change and the key check's reset guard: SIGNOFF FAIL, 25 checks passing | signoff_build record, runs/signoff/ime_lane_run5.txt (f6b7afe, lane inputs of 8b47539), runs/signoff/ime_lane_run4.txt (144fb91); runs/signoff/ime_lane_run3.txt, b6797cd |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the lanes of `make signoff` runs 4, 5 and 6, the same figures (setup 0, hold +0.2 ps; the lock compared); the lane of run 3, before the clock gate change and the key check's reset guard: SIGNOFF FAIL, 25 checks passing | signoff_build record, runs/signoff/ime_lane_run6.txt (d5e28d7), runs/signoff/ime_lane_run5.txt (f6b7afe, lane inputs of 8b47539), runs/signoff/ime_lane_run4.txt (144fb91); runs/signoff/ime_lane_run3.txt, b6797cd |
 | lane die | 10,650 um² | 140.67 x 71.28 um = 10,027 um², core 138.51 x 69.12 um | lane closure record, 5578dd4 |
 | lane cells | about 33,000 planned (8 S-boxes) | 32,075 synthesized | lane closure record, abdde22 |
 | clk_core insertion, lane | 180 ps budget | 178.6 ps at SS, 111.6 ps at FF, routed and extracted, before the ECO round | lane closure record, 5578dd4 |
@@ -184,12 +198,16 @@ Open:
   lanes were over their limits at SS, at the top's own registers; region
   3's branch, which holds the core registers and the key relay at the
   centre of the lane row, spread from 481.8 to 576.5 ps and the tap
-  balance left it as it was. The whole run is long (on 8 threads the lane 78 min and
-  the top to its global route 1 h 21 min in run 5; the top's detailed
-  route took 52 to 60 min and a routed ECO pass about an hour in earlier
-  builds, and the stage runs two; the top's sign-off 32 to 75 min), and
-  the build folders of runs 2 and 4 were lost before those runs ended, so
-  no run has yet gone from a clean checkout to the top's sign-off.
+  balance left it as it was. The cause, traced on run 6's tree stage (two
+  taps holding most of the top's registers in deep trees), has its fix in
+  911021c, judged at the tree stage only. The whole run is long (on 8
+  threads the lane 78 min and the top to its global route 1 h 21 min in
+  run 5; the top's detailed route took 52 to 60 min and a routed ECO pass
+  about an hour in earlier builds, and the stage runs two; the top's
+  sign-off 32 to 75 min; on run 6's slower machine each stage took 1.6 to
+  2.2 times as long), and the build folders of runs 2, 4 and 5 were lost
+  before those runs ended, so no run has yet gone from a clean checkout to
+  the top's sign-off.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
