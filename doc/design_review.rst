@@ -232,8 +232,10 @@ names what is to show the fix, and the results are recorded with the runs.
        output slew. The latest registers of make signoff run 5's routed top
        stood under tap 3, whose tree, with tap 4's, held most of the top's
        registers and reached them 38 to 41 ps after the lanes' mean already
-       at the tree stage: the registers nearer to the die's centre than to
-       any tap now hang on a branch of their own beside the spine's root.
+       at the tree stage. A branch of their own beside the spine's root met
+       the mean at the tree stage but came 110 to 140 ps late at global
+       route, where the spine is faster than its M5 estimate and the
+       branch's delay chain is not; it is off, and the case is open.
      - ``make measure-top`` at SS and FF on the routed top, insertion at most
        600 ps; the tree stage's balance log (FLW-0915, FLW-0986)
    * - CR-4

@@ -678,30 +678,29 @@ tap above each lane's clk_core pin:
   flow and its timing views drive the clk_core pin at that buffer's output
   slew, so the lane's tree is built and characterized with the edge it will
   see in the top.
-- The top's registers hang under the tap nearest them, except those nearer
-  to the die's centre than to any tap: most of the top's logic stands in
-  the column above the keep-out, between lanes 3 and 4, under the spine's
-  root. Hung on the nearest tap, taps 3 and 4 took 2,937 and 3,730 clock
-  sinks and the other six 101 to 1,081 (the tree stage of make signoff
-  run 6), and their trees, six buffers deep against three to five (the
+- The top's registers hang under the tap nearest them. Their trees are
+  balanced to the lanes' mean register arrival, and no top register is
+  clocked later than the latest lane register. The port registers on the east
+  and north edges stay within 50 ps of that mean. This does not hold yet:
+  most of the top's logic stands in the column above the keep-out, between
+  lanes 3 and 4, under the spine's root, so taps 3 and 4 took 2,937 and
+  3,730 clock sinks and the other six 101 to 1,081 (the tree stage of make
+  signoff run 6). Their trees, six buffers deep against three to five (the
   branch buffer counted), reached their registers 38 to 41 ps after the
-  lanes' mean, where no branch can be made faster; on the
-  routed top of run 5, tap 3's latest registers set the insertion over top
-  and lanes at 615.8 ps. The centre's registers therefore hang on a register
-  branch of their own beside the root, driven by the root's output, and the
-  branch is delayed to the lanes' mean by a chain of buffers ahead of its
-  first buffer. On run 6's placed top its 3,504 sinks came at 363.6 ps
-  before the chain, against the lanes' mean of 647.6 ps, and 12 buffers
-  brought them to 659.1 ps; the top's registers then spread over 615.4 to
-  667.4 ps under all nine branches, where they had spread over 612.2 to
-  709.0 ps under the taps alone (SS, placement estimates, no derate). Every
-  register tree is balanced to the lanes' mean register arrival, and no top
-  register is clocked later than the latest lane register. The port
-  registers on the east and north edges stay within 50 ps of that mean.
+  lanes' mean, where the balance can only add delay; on the routed top of
+  run 5, tap 3's latest registers set the insertion over top and lanes at
+  615.8 ps. A register branch of their own beside the root, driven by the
+  root's output and delayed to the lanes' mean by a chain of buffers
+  (CLOCK_CENTRE_BRANCH), met the mean at the tree stage, but the tree stage
+  estimates every clock wire on M5, and at global route the spine on M6
+  and M7 reached the taps about 120 ps earlier while the chain, which is
+  cell delay, did not: the centre's registers came 110 to 140 ps after the
+  taps' (run 6's placement). The branch is therefore off, and the fix
+  stays open.
 - After detailed routing the branches are balanced again on extracted
   parasitics (the routed ECO stage's tap balance). A branch is what one tap
-  drives, the buffer beside a lane's clk_core pin or the first buffer of a
-  register tree, and the centre's register branch beside the root. First the spine's buffers take the SLVT flavour of their
+  drives: the buffer beside a lane's clk_core pin, or the first buffer of a
+  register tree. First the spine's buffers take the SLVT flavour of their
   cell, which has the same footprint and pins, so that no wire changes:
   the routed spine build read all its register arrivals 35 ps earlier at
   SS for it, where its latest register had been 28 ps over the insertion
@@ -1272,8 +1271,8 @@ it:
      - 520 ps
      - 80 ps left for routing against 600 ps
 
-The top's registers hang under the taps, or under the centre's branch beside
-the root, and are balanced to the lanes' mean register arrival. None may be clocked later than the latest lane register, so
+The top's registers hang under the taps and are balanced to the lanes' mean
+register arrival. None may be clocked later than the latest lane register, so
 they need no row of their own. The east and north port registers stay within
 50 ps of that mean.
 

@@ -494,7 +494,8 @@ top-synth-floorplan    22:57:18    349
 top-place              23:03:07    2,339
 top-check              23:42:06    9
 top-cts                23:42:15    1,791
-top-grt                00:12:06
+top-grt                00:12:06    3,799
+top-route              01:15:25    stopped
 =====================  ==========  =====
 
 The lane took 2 h 36 min, against 78 min in run 5; its shift round put in
@@ -554,3 +555,36 @@ register's SI pin at -103.1 and -111.1 ps, which the routed ECO stage's
 shift round repairs, as in run 5. The tap balance's count of the centre
 branch (tap_balance.tcl) has not run yet, since no routed top has been
 built with it.
+
+Global route
+------------
+
+Run 6's own global route took 3,799 s: its first session stopped on
+GRT-0183 at the repair and the new session with the repair ended well, as
+in run 5. The copy with the centre branch was routed globally by ``make
+top-grt`` on 6 threads (2,667 s, no GRT-0183). report_stage.tcl and the
+branch probe on both ``5_1_grt.odb`` (func mode, SS, global-route
+estimates):
+
+=====================================  =================  =================
+on the global routes (SS)              run 6 as built     with 911021c
+=====================================  =================  =================
+clk_core setup, worst                  +13.0 ps           -141.8 ps
+clk_core setup TNS                     0                  -4,813.5 ps
+clk_core hold, worst                   +51.5 ps           -108.0 ps
+tap inputs                             336.3 to 342.2 ps  338.9 to 341.9 ps
+registers under the taps               494.5 to 619.4 ps  497.7 to 553.7 ps
+registers under the centre branch      none               648.8 to 672.4 ps
+=====================================  =================  =================
+
+The tree stage estimates every clock wire on M5, and there the taps' inputs
+read 456.4 to 468.0 ps; on the global routes, with the spine on M6 and M7
+at three times the width, they read about 120 ps earlier. The centre
+branch's delay chain, 12 buffers of cell delay, kept its delay, so its
+registers came 110 to 140 ps after the taps' and timing broke both ways.
+Without the branch, the same global routes show the cause of run 5's
+routed insertion again: tap 3's registers reach 619.4 ps against at most
+589.7 ps under the other taps. CLOCK_CENTRE_BRANCH is therefore off by
+default. Run 6's detailed route of the top, which could not have ended with
+its ECO passes and sign-off within the working session, was stopped after
+73 min.

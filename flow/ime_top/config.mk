@@ -85,8 +85,14 @@ export CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 export CLOCK_LANE_LIB      = $(LANE_VIEWS)/ime_lane_slow.lib
 export CLOCK_BALANCE_TOLERANCE = 10
 # A register branch beside the root for the registers nearer to the die's
-# centre than to any tap (clock_spine.tcl).
-export CLOCK_CENTRE_BRANCH ?= 1
+# centre than to any tap (clock_spine.tcl), off: balanced at the tree stage,
+# where clock wires are estimated on M5, it read the top's registers at 615.4
+# to 667.4 ps, but at global route on run 6's placement the spine on M6 and
+# M7 reached the taps about 120 ps earlier while the centre branch's delay
+# chain, cell delay, did not, so the centre's registers came at 648.8 to
+# 672.4 ps against 497.7 to 553.7 ps under the taps (func setup at SS
+# -141.8 ps, hold -108.0 ps, against +13.0 and +51.5 ps without it).
+export CLOCK_CENTRE_BRANCH ?= 0
 # Leaf balance after the lane balance (leaf_balance.tcl), off: at the tree it
 # narrowed the leaves but not the routed spread between taps.
 export CLOCK_LEAF_BALANCE ?= 0

@@ -65,13 +65,13 @@ signoff`. Its tree stage showed why the clk_core insertion runs over: each
 top register hung under the tap nearest it, and taps 3 and 4, beside the
 column above the keep-out where most of the top's logic stands, took 2,937
 and 3,730 clock sinks in trees six buffers deep, 38 to 41 ps after the
-lanes' mean register arrival. Since 911021c the registers nearer to the
-die's centre than to any tap hang on a branch of their own beside the
-spine's root; on a copy of run 6's placed top the tree stage then clocked
-the top's registers at 615.4 to 667.4 ps, where they had been at 612.2 to
-709.0 ps (SS, placement estimates, no derate), and func setup TNS after
-the tree went from -3,649 to -150 ps. No routed top has been built with
-it yet. Release 1.0 has not been made (see "Closed and open").
+lanes' mean register arrival. A branch of their own beside the spine's
+root (911021c, CLOCK_CENTRE_BRANCH) met the mean at the tree stage, which
+estimates clock wires on M5, but on the global routes the spine on M6 and
+M7 reached the taps about 120 ps earlier while the branch's delay chain did
+not, so its registers came 110 to 140 ps after the taps' (func setup
+-141.8 ps and hold -108.0 ps at SS, against +13.0 and +51.5 ps without it);
+the branch is off by default, and the clock fix is open. Release 1.0 has not been made (see "Closed and open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
 
@@ -198,9 +198,9 @@ Open:
   lanes were over their limits at SS, at the top's own registers; region
   3's branch, which holds the core registers and the key relay at the
   centre of the lane row, spread from 481.8 to 576.5 ps and the tap
-  balance left it as it was. The cause, traced on run 6's tree stage (two
-  taps holding most of the top's registers in deep trees), has its fix in
-  911021c, judged at the tree stage only. The whole run is long (on 8
+  balance left it as it was. The cause, traced on run 6's tree stage, is two
+  taps holding most of the top's registers in deep trees; a centre branch
+  beside the root (911021c) failed at global route and is off. The whole run is long (on 8
   threads the lane 78 min and the top to its global route 1 h 21 min in
   run 5; the top's detailed route took 52 to 60 min and a routed ECO pass
   about an hour in earlier builds, and the stage runs two; the top's
