@@ -90,8 +90,13 @@ foreach branch $::clock_branches {
   set total [expr {$total + [mean_late_arrival [get_pins "[[[lindex $branch 3] getInst] getName]/clk_core"]]}]
 }
 set lane_arrival [expr {$total / [llength $::clock_branches] + $lane_mean}]
-foreach branch $::clock_branches {
-  lassign $branch x lane_buffer register_buffer lane_pin
+# Every register buffer of a tap (clock_spine.tcl) is brought there alike.
+set register_branches [lmap branch $::clock_branches {lrange $branch 2 3}]
+foreach branch $::tap_register_branches {
+  lappend register_branches [lrange $branch 1 2]
+}
+foreach branch $register_branches {
+  lassign $branch register_buffer lane_pin
   set lane_clock [get_pins "[[$lane_pin getInst] getName]/clk_core"]
   set registers [branch_sinks [get_pins "[$register_buffer getName]/Y"]]
   set register_arrival [mean_late_arrival $registers]
@@ -99,8 +104,8 @@ foreach branch $::clock_branches {
     incr added [delay_branch $register_buffer $registers [expr {$lane_arrival - $register_arrival}] $delay_buffer]
     set register_arrival [mean_late_arrival $registers]
   }
-  utl::info FLW 915 [format "Clock balance %s: pin %.1f ps, tap slew %.1f ps, lanes' mean %.1f ps, registers %.1f ps, %d sinks." \
-    [[$lane_pin getInst] getName] [mean_late_arrival [list $lane_clock]] [get_property $lane_clock slew_max_rise] \
+  utl::info FLW 915 [format "Clock balance %s %s: pin %.1f ps, tap slew %.1f ps, lanes' mean %.1f ps, registers %.1f ps, %d sinks." \
+    [[$lane_pin getInst] getName] [$register_buffer getName] [mean_late_arrival [list $lane_clock]] [get_property $lane_clock slew_max_rise] \
     $lane_arrival $register_arrival [llength $registers]]
 }
 # A centre branch (clock_spine.tcl) is brought to the same mean.
@@ -139,7 +144,7 @@ set core_registers {}
 foreach branch $::clock_branches {
   lappend core_registers {*}[branch_sinks [get_pins "[[lindex $branch 2] getName]/Y"]]
 }
-foreach branch $::centre_branches {
+foreach branch [concat $::centre_branches $::tap_register_branches] {
   lappend core_registers {*}[branch_sinks [get_pins "[[lindex $branch 1] getName]/Y"]]
 }
 set_case_analysis 1 [get_ports test_mode]

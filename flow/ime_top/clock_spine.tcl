@@ -159,6 +159,7 @@ if {[info exists ::env(CLOCK_CENTRE_BRANCH)] && $::env(CLOCK_CENTRE_BRANCH)} {
 }
 
 # REGISTERS TO THEIR NEAREST TAP
+set tap_sinks {}
 foreach iterm $sinks {
   if {[[[$iterm getInst] getMaster] getName] eq "ime_lane"} {
     continue
@@ -171,10 +172,78 @@ foreach iterm $sinks {
     lassign $candidate branch_x register_buffer
     set distance [expr {abs($branch_x - $x)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [[$register_buffer findITerm Y] getNet]]
+      set nearest [list $distance $register_buffer]
     }
   }
-  $iterm connect [lindex $nearest 1]
+  dict lappend tap_sinks [[lindex $nearest 1] getName] [list $x $y $iterm]
+}
+
+# REGISTER BUFFERS BY LOAD
+# Taps 3 and 4 stand beside the column above the keep-out, where most of the
+# top's registers are: hung on one register buffer each they took 2,937 and
+# 3,730 sinks against 101 to 1,081 at the other taps (tree stage of make
+# signoff run 6), their trees were six buffers deep against three to five,
+# and on the global routes their registers came 35 to 40 ps (medians) after
+# those of a five-deep tree and up to 619.4 ps at a far leaf. A tap with more
+# than CLOCK_TAP_SINKS sinks therefore gets as many register buffers as that
+# count asks for, all on the tap's own spine net beside the first, so that
+# they see the same spine wires and buffers as the tap's lane, and its sinks
+# are cut into as many compact groups of equal size by repeated cuts across
+# the wider side of their box. Each group gets its own tree from the tree
+# builder and its own delay to the lanes' mean. The extra buffers are
+# numbered after the lanes' taps and any centre branch.
+proc split_groups {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+set tap_sink_limit [expr {[info exists ::env(CLOCK_TAP_SINKS)] && $::env(CLOCK_TAP_SINKS) > 0 ? $::env(CLOCK_TAP_SINKS) : 0}]
+set ::tap_register_branches {}
+set next_number [expr {[llength $::clock_branches] + [llength $::centre_branches]}]
+foreach branch $::clock_branches {
+  lassign $branch x lane_buffer register_buffer lane_pin
+  set members [expr {[dict exists $tap_sinks [$register_buffer getName]] ? [dict get $tap_sinks [$register_buffer getName]] : {}}]
+  set count [expr {$tap_sink_limit > 0 ? max(1, int(ceil([llength $members] / double($tap_sink_limit)))) : 1}]
+  set groups [split_groups $members $count]
+  set tap_net [[$register_buffer findITerm A] getNet]
+  set width [[$register_buffer getMaster] getWidth]
+  lassign [$register_buffer getLocation] buffer_x buffer_y
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    if {$group == 0} {
+      set buffer $register_buffer
+    } else {
+      # Beside the first, alternately east and west.
+      set offset [expr {(($group + 1) / 2) * $width * ($group % 2 ? 1 : -1)}]
+      set buffer [new_buffer clock_registers_$next_number $::spine_buffer \
+        [expr {$buffer_x + $width / 2 + $offset}] $buffer_y]
+      incr next_number
+      [$buffer findITerm A] connect $tap_net
+      lappend ::tap_register_branches [list $x $buffer $lane_pin]
+    }
+    foreach member [lindex $groups $group] {
+      [lindex $member 2] connect [[$buffer findITerm Y] getNet]
+    }
+  }
+  if {[llength $groups] > 1} {
+    utl::info FLW 987 "Clock spine [[$lane_pin getInst] getName]: [llength $members] sinks on [llength $groups] register buffers."
+  }
+}
+foreach branch $::centre_branches {
+  set register_buffer [lindex $branch 1]
+  if {[dict exists $tap_sinks [$register_buffer getName]]} {
+    foreach member [dict get $tap_sinks [$register_buffer getName]] {
+      [lindex $member 2] connect [[$register_buffer findITerm Y] getNet]
+    }
+  }
 }
 
 # SPINE WIRES
@@ -210,7 +279,7 @@ set clock_nets [list [$cfg_clock getName] [$scan_clock getName]]
 foreach branch $::clock_branches {
   lappend clock_nets [[[[lindex $branch 2] findITerm Y] getNet] getName]
 }
-foreach branch $::centre_branches {
+foreach branch [concat $::centre_branches $::tap_register_branches] {
   lappend clock_nets [[[[lindex $branch 1] findITerm Y] getNet] getName]
 }
 # The builder's repair of long clock wires is left out: on the estimated M5
@@ -219,4 +288,4 @@ foreach branch $::centre_branches {
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
   -no_insertion_delay -clk_nets $clock_nets]
-utl::info FLW 911 "Clock spine: [expr {$::spine_count + 1}] buffers, [llength $::clock_branches] taps, [llength $::centre_branches] centre branches, [llength $::bank_clock_pins] bank clock pins held back."
+utl::info FLW 911 "Clock spine: [expr {$::spine_count + 1}] buffers, [llength $::clock_branches] taps, [llength $::centre_branches] centre branches, [llength $::tap_register_branches] extra register buffers, [llength $::bank_clock_pins] bank clock pins held back."

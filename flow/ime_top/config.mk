@@ -93,6 +93,14 @@ export CLOCK_BALANCE_TOLERANCE = 10
 # 672.4 ps against 497.7 to 553.7 ps under the taps (func setup at SS
 # -141.8 ps, hold -108.0 ps, against +13.0 and +51.5 ps without it).
 export CLOCK_CENTRE_BRANCH ?= 0
+# Sinks on one register buffer at most: a tap with more gets more register
+# buffers on its own spine net, each with a tree of its own
+# (clock_spine.tcl). On a copy of run 6's placed top, 600 gave every
+# register tree four buffers (the register buffer counted) where taps 3 and
+# 4 had been six deep, and the top's registers at the tree stage spread
+# over 657.4 to 717.4 ps against the lanes' mean of about 696 ps (612.2 to
+# 709.0 ps against 646.7 ps without it).
+export CLOCK_TAP_SINKS ?= 600
 # Leaf balance after the lane balance (leaf_balance.tcl), off: at the tree it
 # narrowed the leaves but not the routed spread between taps.
 export CLOCK_LEAF_BALANCE ?= 0

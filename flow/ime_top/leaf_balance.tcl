@@ -49,6 +49,10 @@ proc delay_leaf {inst_name delay_buffer round} {
 }
 
 # LEAVES AND TARGET
+# The balance below walks each tap's first register buffer only.
+if {[llength $::tap_register_branches]} {
+  utl::error FLW 988 "Leaf balance: taps with more than one register buffer (CLOCK_TAP_SINKS) are not covered."
+}
 set leaves {}
 set tap_registers {}
 set target -1e9

@@ -182,8 +182,9 @@ foreach tap [get_cells clock_spine_*] {
     }
   }
 }
-# Two for each lane, and one for each centre branch beside the root
-# (clock_spine.tcl), whose buffers are numbered after the lanes' taps.
+# Two for each lane, and one for each centre branch beside the root and each
+# further register buffer of a tap (clock_spine.tcl), whose buffers are
+# numbered after the lanes' taps.
 set lane_count [llength [lane_taps]]
 set centre_count 0
 foreach inst [$block getInsts] {
