@@ -1,13 +1,38 @@
 # LANE BALANCE
 # The taps are first brought to the latest lane pin arrival, by buffers
-# ahead of the earlier taps. Each tap's register branch is then brought to
-# the lanes' mean register arrival (pin arrival plus the lanes' mean
-# insertion, read from their slow view), by buffers ahead of its register
-# buffer. Both stop within half a buffer, or at CLOCK_BALANCE_TOLERANCE ps.
-# A register branch later than the lanes is left as built and shows in the
-# log, because delaying a tap would part the lanes again. test_mode is held
-# low and the derates are off meanwhile, so that scan_clk and OCV do not
-# count, and the constraints are read again afterwards.
+# ahead of the earlier taps. Each register branch is then brought to its own
+# lane's pin arrival plus the lanes' mean insertion (read from their slow
+# view), by buffers ahead of its register buffer. Both stop within half a
+# buffer, or at CLOCK_BALANCE_TOLERANCE ps. A register branch later than its
+# lane is left as built and shows in the log, because delaying a tap would
+# part the lanes again. test_mode is held low and the derates are off
+# meanwhile, so that scan_clk and OCV do not count, and the constraints are
+# read again afterwards.
+#
+# SPINE ESTIMATE
+# The tree stage estimates clock wires on M5 (clock_spine.tcl), but the
+# spine is routed on CLOCK_SPINE_LAYERS at three times the minimum width:
+# on M5 a 195 um spine segment reads about five times the resistance that
+# it has routed. The taps are therefore compared with clock wires estimated
+# on the spine's lower layer at a third of its resistance per micron (the
+# platform's layer values, from its SET_RC_TCL file). On a copy of run 6's
+# placed top with taps 3 and 4 split over several register buffers
+# (CLOCK_TAP_SINKS), the M5 estimate read those two taps 30 to 40 ps late
+# for their extra load, and the balance delayed the other six; on the global
+# routes lanes 3 and 4 then came 32 ps before the rest. Each register
+# branch is compared with its own lane's pin under the M5 estimate, where
+# the spine up to the tap is common to both and drops out.
+proc spine_wire_rc {} {
+  set layer [lindex [split $::env(CLOCK_SPINE_LAYERS) -] 0]
+  set f [open $::env(SET_RC_TCL)]
+  set text [read $f]
+  close $f
+  if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> resistance capacitance]} {
+    utl::error FLW 989 "Clock balance: no resistance and capacitance for $layer in $::env(SET_RC_TCL)."
+  }
+  return [list [expr {$resistance / 3.0}] $capacitance]
+}
+lassign [spine_wire_rc] spine_resistance spine_capacitance
 source $::env(PROJECT_ROOT)/flow/ime_top/lane_insertion.tcl
 set lane_library $::env(CLOCK_LANE_LIB)
 lassign [lane_insertion $lane_library] lane_min lane_max
@@ -70,6 +95,8 @@ proc delay_branch {inst pins gap delay_buffer {first 0}} {
 # TAPS
 set delay_buffer $::env(CLOCK_DELAY_BUFFER)
 set added 0
+set_wire_rc -clock -resistance $spine_resistance -capacitance $spine_capacitance
+estimate_parasitics -placement
 set pin_arrivals {}
 foreach branch $::clock_branches {
   lappend pin_arrivals [mean_late_arrival [get_pins "[[[lindex $branch 3] getInst] getName]/clk_core"]]
@@ -84,11 +111,18 @@ foreach branch $::clock_branches arrival $pin_arrivals {
   }
 }
 
-# REGISTERS TO THE LANES' MEAN
+utl::info FLW 990 [format "Clock balance: taps on the spine estimate (%.4f kohm/um, %.4f fF/um), lane pins %s ps." \
+  $spine_resistance $spine_capacitance [join [lmap branch $::clock_branches {format %.1f \
+  [mean_late_arrival [get_pins "[[[lindex $branch 3] getInst] getName]/clk_core"]]}] ", "]]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# REGISTERS TO THEIR LANE
 set total 0.0
 foreach branch $::clock_branches {
   set total [expr {$total + [mean_late_arrival [get_pins "[[[lindex $branch 3] getInst] getName]/clk_core"]]}]
 }
+# The centre branch (clock_spine.tcl) hangs on the root and takes the mean.
 set lane_arrival [expr {$total / [llength $::clock_branches] + $lane_mean}]
 # Every register buffer of a tap (clock_spine.tcl) is brought there alike.
 set register_branches [lmap branch $::clock_branches {lrange $branch 2 3}]
@@ -100,13 +134,14 @@ foreach branch $register_branches {
   set lane_clock [get_pins "[[$lane_pin getInst] getName]/clk_core"]
   set registers [branch_sinks [get_pins "[$register_buffer getName]/Y"]]
   set register_arrival [mean_late_arrival $registers]
-  if {$lane_arrival - $register_arrival > max($::env(CLOCK_BALANCE_TOLERANCE), 12.5)} {
-    incr added [delay_branch $register_buffer $registers [expr {$lane_arrival - $register_arrival}] $delay_buffer]
+  set own_arrival [expr {[mean_late_arrival [list $lane_clock]] + $lane_mean}]
+  if {$own_arrival - $register_arrival > max($::env(CLOCK_BALANCE_TOLERANCE), 12.5)} {
+    incr added [delay_branch $register_buffer $registers [expr {$own_arrival - $register_arrival}] $delay_buffer]
     set register_arrival [mean_late_arrival $registers]
   }
-  utl::info FLW 915 [format "Clock balance %s %s: pin %.1f ps, tap slew %.1f ps, lanes' mean %.1f ps, registers %.1f ps, %d sinks." \
+  utl::info FLW 915 [format "Clock balance %s %s: pin %.1f ps, tap slew %.1f ps, lane's registers %.1f ps, registers %.1f ps, %d sinks." \
     [[$lane_pin getInst] getName] [$register_buffer getName] [mean_late_arrival [list $lane_clock]] [get_property $lane_clock slew_max_rise] \
-    $lane_arrival $register_arrival [llength $registers]]
+    $own_arrival $register_arrival [llength $registers]]
 }
 # A centre branch (clock_spine.tcl) is brought to the same mean.
 foreach branch $::centre_branches {
