@@ -117,8 +117,9 @@ names what is to show the fix, and the results are recorded with the runs.
        would reach 63 to 72%.
      - moderate
      - About 4,500 flops and 10% for the tree and repair give about 126 by
-       63 um, and the top about 1,160 um wide. The outline is fixed from the
-       first synthesis's scan-swapped area, which gave 144.99 by 73.44 um.
+       63 um, and the top about 1,160 um wide. The outline is set from the
+       scan-swapped area of the lane's synthesis (*Pingo-IME
+       specification*, section Outline).
      - floorplan check in CI (lane utilization at 52%), area by unit from
        the first synthesis
    * - DR-10
@@ -198,10 +199,12 @@ names what is to show the fix, and the results are recorded with the runs.
        232 read-data flops
    * - CR-1
      - With 8 S-boxes the keystream is ready 109 cycles after acceptance and
-       no word leaves the FIFO before it. A line returned at the 64 ns of the
-       16 S-box plan fills the 8-word FIFO with its data words, and its tag
-       word overflows it. Derived from the RTL, every line returned before
-       about 93 ns overflows (first estimated at 85 ns).
+       no word of a line with a valid slot leaves the FIFO before it. Such a
+       line returned at the 64 ns of the 16 S-box plan fills the 8-word FIFO
+       with its data words, and its tag word overflows it. Derived from the
+       RTL, every such line returned before about 93 ns overflows (first
+       estimated at 85 ns). A line whose slot was not valid needs no
+       keystream and is read as it arrives.
      - serious
      - The memory controller's contract is 114 ns, the keystream-ready
        budget for 8 S-boxes. A line returned from about 96 ns on still

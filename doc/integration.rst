@@ -66,7 +66,8 @@ Resets
   fall as soon as core_rst_n is asserted, and reg_ack as soon as cfg_rst_n
   is. Neither req_ready nor axi_rvalid rises before every part of the block
   is out of reset, and after a core or rx reset req_ready for a lane stays
-  low until the lane has drained, which takes at least 256 clk_core cycles.
+  low until the lane has drained and reopened, at the time given in
+  *Pingo-IME interface*, section Resets.
   An access to a clk_core register waits until 24 clk_core cycles after the
   block leaves a core reset.
 - The AXI receiver of the read-data channel must be reset together with
@@ -83,9 +84,9 @@ controller:
 
 - Admission. It sends a request for lane N only in a cycle where
   req_ready[N] is 1. req_ready admits one line per lane every 100 clk_core
-  cycles and at most 4 outstanding lines a lane, so eight lanes move about
-  5.1 GB/s at most. That figure is planned from the line interval, and no run
-  has measured it with 8 S-boxes yet.
+  cycles and at most 4 outstanding lines a lane. The bench's workload run on
+  commit 6a0247f measured 100 cycles a line on every lane, about 5.1 GB/s
+  over eight lanes (record of function and model checks).
 - Return latency. The lanes are built with 8 S-boxes, so the first beat of a
   line must come no sooner than 114 ns after the acceptance edge, and the last
   beat no later than 200 ns after it. Lines come back on lane N's pins in
@@ -96,12 +97,13 @@ controller:
 A controller that returns a line too early or sends extra beats causes no
 wrong plaintext to be released, but the lane can abort its lines and close
 for a while. By the RTL's timing, a line whose first beat comes before about
-93 ns overflows the lane's FIFO. The lane then returns SLVERR for every line
-it had accepted and not completed, sets STATUS ABORT and raises irq if
-enabled, and discards everything it receives until it reopens, at least 256
-clk_core cycles after the flush of its receive side. The controller is not
-told of an overflow. Its remaining lines for that lane are discarded, and it
-sees req_ready[N] low until the lane reopens. Between about 96 ns and 114 ns a
+93 ns overflows the lane's FIFO, unless its slot was not valid at acceptance,
+in which case it is read as it arrives and ends ABORT without an overflow.
+After an overflow the lane returns SLVERR for every line it had accepted and
+not completed, sets STATUS ABORT and raises irq if enabled, and discards
+everything it receives until it reopens. The controller is not told of an
+overflow. Its remaining lines for that lane are discarded, and it sees
+req_ready[N] low until the lane reopens. Between about 96 ns and 114 ns a
 line still completes, but the contract is 114 ns.
 
 
@@ -110,9 +112,13 @@ Register port and interrupt
 
 The register port is a simple request and acknowledge port on cfg_clk, not an
 APB or AXI slave, so the chip's bridge must follow the handshake of
-*Pingo-IME interface*, section Register port. A write to COMMIT can hold the
-port for as long as lines of that slot are outstanding. irq is an active-high
-level on cfg_clk and stays high until software clears the status bits.
+*Pingo-IME interface*, section Register port. The bridge must be reset with
+cfg_rst_n, so that reg_req is 0 while cfg_rst_n is asserted, because a request
+still high when the reset ends is taken as a new access. A held COMMIT would
+then load the cleared shadow, which is all zeros, into its slot. A write to
+COMMIT can hold the port for as long as lines of that slot are outstanding.
+irq is an active-high level on cfg_clk and stays high until software clears
+the status bits.
 
 
 Scan

@@ -198,6 +198,9 @@ acceptance edge:
        completed returns SLVERR with zeros, STATUS ABORT is set, and the lane
        closes and drains as for a framing error.
 
+A line whose slot was not valid at acceptance needs no keystream. It is read
+as it arrives and ends ABORT at any return time, without an overflow.
+
 These bounds are derived in *Pingo-IME specification*, section Early
 returns.
 
@@ -382,13 +385,15 @@ The host drives reg_req = 1 with reg_we, reg_addr and reg_wdata, and holds all
 of them until it samples reg_ack = 1. reg_ack is a one-cycle pulse, and
 reg_rdata is valid in that cycle (0 for writes). The host drops reg_req in the
 cycle after the acknowledge and may raise it again in the next cycle. The port
-carries one access at a time.
+carries one access at a time. The host is reset with cfg_rst_n, so reg_req is
+0 while cfg_rst_n is asserted. A request still high when the reset ends is a
+new access.
 
 Accesses to the key words (0x08 to 0x0D) are acknowledged in the second cycle
-of reg_req. Every other access crosses into clk_core and is acknowledged after
-the core has answered, a few cfg_clk cycles later. A write to COMMIT is
-acknowledged only when the commit has been applied. reg_ack is a register ANDed
-with the raw cfg_rst_n.
+of reg_req. Every other access crosses into clk_core and is acknowledged in the
+fifth cycle of reg_req, unless it is a COMMIT or meets a reset (see `Resets`_).
+A write to COMMIT is acknowledged only when the commit has been applied.
+reg_ack is a register ANDed with the raw cfg_rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -419,12 +424,12 @@ with the raw cfg_rst_n.
      - IRQ_ENABLE
      - RW
      - 0x7
-     - bits 2:0 enable STATUS bits 2:0 onto irq
+     - bits 2:0 enable STATUS bits 2:0 onto irq, bits 31:3 read 0
    * - 0x04
      - LANE_OPEN
      - RO
      - 0
-     - bit N is 1 while lane N is open
+     - bit N is 1 while lane N is open, other bits 0
    * - 0x08 to 0x0B
      - KEY0 to KEY3
      - WO
@@ -523,7 +528,8 @@ Every accepted request ends in exactly one of these outcomes:
 
 A line with several faults takes the first code in the order ABORT, POISON,
 TAG_FAIL. A STATUS bit is set by each failed line, so a lane that drains with
-no line outstanding sets nothing.
+no line outstanding sets nothing. A failed line's STATUS bit is set no later
+than the first beat of its burst is handed over.
 
 A framing error closes lane N and drains it. These are framing errors:
 
@@ -534,6 +540,13 @@ A framing error closes lane N and drains it. These are framing errors:
 - word 8 without the tag flag on both beats
 - a tag flag on words 0 to 7
 - a line start when no accepted request of the lane is waiting for its data
+
+req_ready[N] falls within 12 clk_core cycles of the faulty beat at the pins.
+A line returned before the contract's 114 ns can wait in the FIFO for its
+keystream, which is ready at most 114 cycles after that line's acceptance.
+Its words are then read at most one every second cycle, and its tag word only
+after the line's hash, so req_ready[N] falls within 12 cycles of the faulty
+beat or within 24 cycles of that keystream being ready, whichever is later.
 
 A FIFO overflow, which happens only when the memory controller breaks its
 rules, has the same effect. The lane reopens after it has drained, as
@@ -642,18 +655,26 @@ What each reset does at the ports:
    * - register port
      - The cfg side is not reset. An access to a clk_core register made
        during the reset waits and is answered after it. An access in flight
-       gets one reg_ack, and its effect may be lost or applied after the
-       reset. STATUS, IRQ_ENABLE, LANE_OPEN and both slots' valid bits take
+       gets one reg_ack, during the reset or by the fifth cfg_clk cycle after
+       the 28 edges given below, and its effect may be lost or applied after
+       the reset. STATUS, IRQ_ENABLE, LANE_OPEN and both slots' valid bits take
        their reset values, and irq falls.
      - reg_ack falls as the reset is asserted. An access in flight is
        dropped without reg_ack, and a write in it may or may not take effect.
-       irq is 0 during the reset and follows STATUS again after it.
+       The host is reset with cfg_rst_n, so reg_req is 0 while cfg_rst_n is
+       asserted. A request still high when the reset ends is a new access.
+       irq falls at the first cfg_clk edge of the reset and follows STATUS
+       again after it.
      - STATUS ABORT is set if a line of lane N was aborted, and irq follows
        if it is enabled.
    * - lane inputs
      - Every lane discards beats until it has drained.
      - No effect.
      - Lane N discards beats until it has drained.
+
+With rxN_clk running, lane N reopens between 256 and 300 clk_core cycles
+after the latest of its reset's release, its drain's cause and the last word
+read from its FIFO.
 
 An access in the first cycle after each reset ends:
 

@@ -289,8 +289,8 @@ registered at the lane boundary.
    * - lane_result_valid
      - out
      - 1
-     - one-cycle pulse, exactly one for each delivered request, after its
-       done
+     - one-cycle pulse, exactly one for each delivered request, in the cycle
+       of its done or later
    * - lane_result_entry
      - out
      - 6
@@ -302,8 +302,13 @@ registered at the lane boundary.
 
 The top delivers at most 4 outstanding requests to a lane, spaced by at least
 LINE_INTERVAL cycles, and treats each lane_result_valid as the return of one
-credit. Results come in the order the requests were delivered. A request that
-arrives while the lane is not open completes with ABORT.
+credit. The top loads a slot only while the lane holds no request of it, and
+delivers a request of that slot no sooner than four cycles after its
+key_load_valid. At the lane, a line's first beat comes no sooner than
+800 / SBOX_COUNT + 6 cycles after its lane_req_valid, and its last beat no
+later than 195 ns after it. Results come in the order the requests were
+delivered. A request that arrives while the lane is not open completes with
+ABORT.
 
 
 Cryptography
@@ -398,16 +403,17 @@ cycles are not counted either. They are margin.
 Early returns
 -------------
 
-No word leaves the FIFO before its line's keystream is ready. The FIFO holds
-8 words, so a line's 8 data words can wait there, but the tag word is the
-ninth. Word k of a line (k = 0 to 8) is written at the rising rx_clk edge
-2.5 (k + 1) ns after the line's first beat, so the tag word is written
-22.5 ns after it. The write side sees room for it only once the read of word
-0 has passed its two-flop Gray pointer synchronizer on rx_clk, which takes two
-rising edges, and the write is allowed at the edge after those. The new read
-pointer must therefore be captured by a rising rx_clk edge after the read at
-110 ns and no later than 17.5 ns after the first beat. With t the time of the
-first beat after the acceptance edge, the rising edges come at t + 2.5 k ns:
+No word of a line whose slot was valid at acceptance leaves the FIFO before its
+line's keystream is ready. The FIFO holds 8 words, so a line's 8 data words can
+wait there, but the tag word is the ninth. Word k of a line (k = 0 to 8) is
+written at the rising rx_clk edge 2.5 (k + 1) ns after the line's first beat,
+so the tag word is written 22.5 ns after it. The write side sees room for it
+only once the read of word 0 has passed its two-flop Gray pointer synchronizer
+on rx_clk, which takes two rising edges, and the write is allowed at the edge
+after those. The new read pointer must therefore be captured by a rising rx_clk
+edge after the read at 110 ns and no later than 17.5 ns after the first beat.
+With t the time of the first beat after the acceptance edge, the rising edges
+come at t + 2.5 k ns:
 
 - For t below 92.5 ns, t + 17.5 ns is before the read, so no edge
   qualifies.
@@ -446,6 +452,9 @@ flush handshake and the quiet time have passed and the lane reopens. The
 bench's early return at 70 ns takes this path. While the memory controller
 keeps its rules the FIFO never fills, so a write into a full FIFO always means
 that a rule was broken.
+
+A line whose slot was not valid at acceptance needs no keystream. It is read
+as it arrives and ends ABORT at any return time, without an overflow.
 
 Line rate
 ---------
@@ -792,7 +801,8 @@ The side-band carries no request identity, so a lane must never pair a stale
 line with a new request. The drain works as follows:
 
 - lane_open falls, so the intake drops req_ready for the lane.
-- Every context completes with done and result ABORT, one per cycle, in order.
+- Every context completes with done and result ABORT, at most one per cycle,
+  in order.
   Requests that arrive while the lane is closed also complete with ABORT.
 - Words read from the FIFO are discarded.
 - The core side raises flush_req (a level) to the rx side. The rx side, while
@@ -804,6 +814,10 @@ line with a new request. The drain works as follows:
 - The lane reopens when the rx side is out of reset (rx_in_reset = 0), the
   flush handshake has completed, the quiet time has passed and no context is
   left.
+
+With rx_clk running, a lane reopens between 256 and 300 clk_core cycles after
+the latest of its reset's release, its drain's cause and the last word read
+from its FIFO.
 
 The flush handshake is answered only on a running rx_clk by an rx side that is
 out of reset. A lane whose rx_clk stopped during a reset therefore stays closed
@@ -935,9 +949,10 @@ cfg reset
 cfg_rst_n resets the cfg_clk side of the register port:
 
 - reg_ack falls at once. An access in flight is dropped without an
-  acknowledge.
-- The irq register is cleared. After the reset it follows the core's
-  interrupt level again, since STATUS lives in clk_core and is kept.
+  acknowledge. The host is reset with cfg_rst_n, so a request still high when
+  the reset ends is a new access.
+- irq falls at the first cfg_clk edge of the reset and follows STATUS again
+  after it, since STATUS lives in clk_core and is kept.
 - cfg_rst_n is also synchronized into clk_core, where it aborts a commit that
   has not been applied. The shadow key is kept through the reset and cleared
   only after clk_core confirms that no commit is pending (see `Key shadow and
@@ -1121,10 +1136,9 @@ scan-swapped cell area of the lane's synthesis, so a lane that grows later
 shows in the utilization check rather than in a padded floorplan. The plan's
 estimate of 26,000 cells gave about 126 by 63 um. The first synthesis
 (35,148 cells, 16 S-boxes) gave a die of 144.99 by 73.44 um, or 10,648 um²,
-with a core of 142.83 by 71.28 um, and that area is the lane's limit of
-10,650 um². The outline is recomputed in the same way from the 8 S-box
-synthesis, which is about 2,000 cells smaller, so it comes out below the
-limit. Its figures come with the next lane build.
+and that area is the lane's limit of 10,650 um². The 8 S-box synthesis
+(32,075 cells) gives a die of 140.67 by 71.28 um, or 10,027 um², with a core
+of 138.51 by 69.12 um (lane closure record).
 
 The top's area follows from the lane row and the bands above and below it:
 
@@ -1134,28 +1148,27 @@ The top's area follows from the lane row and the bands above and below it:
 
    * - Item
      - Size
-   * - eight lanes of the first build (8 × 144.99 um)
-     - 1,160 um
+   * - eight lanes (8 × 140.67 um)
+     - 1,125 um
    * - the keep-out and eight 10 um channels
      - 140 um
    * - core margin at both ends
      - about 31 um
    * - width
-     - about 1,331 um
+     - 1,296.16 um
    * - port buffer row below the lanes
      - about 5 um
-   * - lane of the first build
-     - 73.4 um
+   * - lane
+     - 71.28 um
    * - channel, bank pairs and the north band for the spine, mux stages and
        scoreboard
      - about 63 um
    * - height
-     - about 141 um
+     - 139.32 um
    * - area
-     - about 188,000 um², against 190,000 um²
+     - 180,580 um² (top closure record), against 190,000 um²
 
-The channels stay within the specification's limit of 12 um. A smaller lane
-narrows the row and lowers the top with it.
+The channels stay within the specification's limit of 12 um.
 
 Release latency
 ---------------
@@ -1499,89 +1512,12 @@ after reuse).
 RTL status
 ==========
 
-The RTL was frozen at commit db8d6a2. At the freeze the top-level bench passed
-all 12 runs, the sign-off tool's coverage check read 99.5% of lines and 98.6%
-of branches, and the mutants check passed. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, and the commit that
-makes it names that reason.
-
-One change has been made since, in commit e957c13, for the two worst paths of
-the placed top (top placement record):
-
-- The request intake has a claim register between the request register at the
-  east edge and its free lists, counts and delivery stage. An accepted request
-  takes its entry and line slot, and is allocated in the scoreboard, two edges
-  after acceptance instead of one, and reaches its lane one cycle later, within
-  the 8-cycle delivery budget. req_ready keeps every rule of *Pingo-IME
-  interface*, section Request bus, and reserves an entry for both requests in
-  flight. LINE_INTERVAL is still exactly 50 cycles. The loop from a commit
-  through req_ready back to slot_idle is six registers long, within the 8
-  settle cycles.
-- The scoreboard looks up the tail of the arriving ID ahead of its arrival
-  register, from the tail table's next state, so the registered tail equals
-  the old lookup in every cycle and no port sees a change. The scoreboard
-  unit bench checks that equality at every edge.
-
-A second change, in commit a40ecf5, followed from the next placement, where
-lane 0's lane_open crossed 1.2 mm to the intake and the claim register fed
-the east-edge ready logic. lane_open now passes a relay register in the
-intake, so req_ready follows a lane's opening and closing one cycle later
-(three clk_core edges), and the ready logic keeps its own register of the
-claimed lane and reads credits and free line slots from registers only,
-which gives the same req_ready in every other cycle.
-
-A third change, in commit b8fd8bf, followed from the placement of a40ecf5,
-where the ready logic at the east edge pulled the free count and the credits
-away from the intake's state. The spare-entry terms come from three flags
-compared a cycle ahead, which gives exactly the old terms, and the credit
-room is compared a cycle ahead without the result of the same cycle, so a
-returned credit opens its lane one cycle later than before.
-
-A fourth change followed from the placement of b8fd8bf, where the intake's
-first delivery stage stood beside the claim register at the east edge and
-reached the lane registers of lanes 0 and 1, 1.15 mm away, in one cycle. The
-delivery now passes a relay register for each half of the lane row (lanes 0
-to 3 and lanes 4 to 7), which loads only for its own lanes. The west relay is
-held at the centre of the row during global placement. A request reaches
-lane_req_valid at its lane one cycle later than before, five edges after
-acceptance and three after its allocation, within the 8-cycle delivery
-budget, and the same for every lane.
-
-The RTL was frozen again at commit b8fd8bf. On it the top-level bench passes
-all 12 runs (release latency 18 cycles, line cycles 50), and the sign-off
-tool's bench, coverage and mutants checks pass in the top's full sign-off
-run (sign-off record). The mutant that survived the first of these changes
-is now caught by the ordering run (coverage and mutants record).
-
-The RTL is frozen again at commit b112cd0. On it the top-level bench passes
-all 12 runs (release latency 18 cycles, line cycles 50), and the sign-off
-tool's bench, coverage, gatesim and mutants checks pass in the routed top's
-full sign-off run (top route record).
-
-The closure of the routed top of b112cd0 changes the RTL again, at commit
-abdde22. The RTL is frozen again there: the top-level bench passes all 12
-runs (release latency 19 cycles, line cycles 100, 8 S-boxes), the unit
-benches pass, and the sign-off tool's bench, coverage and mutants checks pass
-on it. The changes are:
-
-- ``ime_lane`` builds 8 S-boxes by default (see `Trial synthesis`_), so
-  LINE_INTERVAL is 100 cycles and the memory controller's minimum return
-  latency is 114 ns.
-- The lane's clk_core mux is removed, and the lane's scan_clk pin feeds only
-  the rx clock mux (see `Clocks`_).
-- scan_out passes ``ime_scan_out_gate`` at both levels (see `Modes and
-  scan`_).
-- The top's synchronized core reset reaches every region through the relay
-  tree, ``ime_reset_relay`` gains the parameter STAGES, and the per-lane relay
-  instances are replaced by the region relays (see `Core reset`_). The minimum
-  core reset length is 18 cycles, and the core registers' hold after a reset
-  counts from their region's release.
-- The lanes' done and result reports pass the result relays
-  (``ime_result_relay``). The release latency grows by one cycle, and a
-  returned credit opens its lane one cycle later than before.
-
-The closure of the key broadcast changes the top's RTL once more. The key
-load strobe passes one register more than the key words (see `Key shadow and
-commit`_), so the 192 key wires along the 1.3 mm lane row are timed over two
-cycles. On it the top-level bench passes all 12 runs (release latency 19
-cycles, line cycles 100, 8 S-boxes). The lane's RTL is unchanged.
+The RTL is frozen. A change needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason. The RTL was
+last changed in commit 8308e74. It builds 8 S-boxes in each lane (see `Trial
+synthesis`_), so LINE_INTERVAL is 100 cycles and the memory controller's
+minimum return latency is 114 ns. On commit 6a0247f the top-level bench
+passes all 12 runs, with a release latency of 19 cycles and 100 cycles a line
+on every lane. The sign-off tool's coverage and mutants checks on this RTL,
+and the changes that led to it, are given in the record of function and
+model checks.

@@ -100,8 +100,8 @@ measured" means no run has produced the figure yet.
 | rx capture spread | 30 ps | 3.8 ps at SS, 3.4 ps at FF | lane closure record |
 | rx pin-to-D spread | 60 ps | 15.9 ps at SS, 8.1 ps at FF at the lane | lane closure record |
 | lane utilization | 52% | 47.0% routed (cells over core, taps and fill left out) | lane closure record |
-| release latency (bench) | 20 cycles | 19 cycles, worst over the rx phase sweep on every lane | bench latency run, abdde22 |
-| line cycles (bench) | 110 cycles with 8 S-boxes (55 scaled to 16) | 100 cycles | bench workload run, abdde22 |
+| release latency (bench) | 20 cycles | 19 cycles, worst over the rx phase sweep on every lane | bench latency run, runs/function.rst, 6a0247f |
+| line cycles (bench) | 110 cycles with 8 S-boxes (55 scaled to 16) | 100 cycles on every lane, about 5.1 GB/s over eight lanes | bench workload run, runs/function.rst, 6a0247f |
 | static IR drop | 3% per rail | top 0.76% (5.3 mV, SRAMs at 2 mW each), lane 0.18% (1.2 mV), 0.94% together | top sign-off of ime_top_c18 (build/signoff/c18_rec), 5708ec5; lane sign-off |
 | top die | 190,000 um² | 1296.16 x 139.32 um = 180,580 um² | top closure record |
 | top own cells | 45,000 by the size check (buffers and ties aside) | 42,862 at the first synthesis of the closure RTL | top closure record |
