@@ -233,14 +233,14 @@ names what is to show the fix, and the results are recorded with the runs.
        The latest register of the first routed top is traced and given its
        row, and the lane's views are characterized with the tap buffer's
        output slew. The latest registers of make signoff run 5's routed top
-       stood under tap 3, whose tree, with tap 4's, held most of the top's
-       registers and reached them 38 to 41 ps after the lanes' mean already
-       at the tree stage. A branch of their own beside the spine's root met
-       the mean at the tree stage but came 110 to 140 ps late at global
-       route, where the spine is faster than its M5 estimate and the
-       branch's delay chain is not; it is off, and the case is open.
+       were the top's own, under tap 3. The tree stage splits a tap of
+       more than 600 register sinks over several register buffers and
+       brings each register branch to its own lane's pin plus the lanes'
+       mean insertion (*Pingo-IME specification*, clk_core tree); no layout
+       run has built that tree yet, and the case is open.
      - ``make measure-top`` at SS and FF on the routed top, insertion at most
-       600 ps; the tree stage's balance log (FLW-0915, FLW-0986)
+       600 ps; the tree stage's split and balance logs (FLW-0987,
+       FLW-0915)
    * - CR-4
      - Two balanced branches of 450 ps each differ by 43 ps read with the
        launch late and the capture early, so a 70 ps tree plus 30 ps from

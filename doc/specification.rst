@@ -687,25 +687,36 @@ tap above each lane's clk_core pin:
   flow and its timing views drive the clk_core pin at that buffer's output
   slew, so the lane's tree is built and characterized with the edge it will
   see in the top.
-- The top's registers hang under the tap nearest them. Their trees are
-  balanced to the lanes' mean register arrival, and no top register is
-  clocked later than the latest lane register. The port registers on the east
-  and north edges stay within 50 ps of that mean. This does not hold yet:
-  most of the top's logic stands in the column above the keep-out, between
-  lanes 3 and 4, under the spine's root, so taps 3 and 4 took 2,937 and
-  3,730 clock sinks and the other six 101 to 1,081 (the tree stage of make
-  signoff run 6). Their trees, six buffers deep against three to five (the
-  branch buffer counted), reached their registers 38 to 41 ps after the
-  lanes' mean, where the balance can only add delay; on the routed top of
-  run 5, tap 3's latest registers set the insertion over top and lanes at
-  615.8 ps. A register branch of their own beside the root, driven by the
-  root's output and delayed to the lanes' mean by a chain of buffers
-  (CLOCK_CENTRE_BRANCH), met the mean at the tree stage, but the tree stage
-  estimates every clock wire on M5, and at global route the spine on M6
-  and M7 reached the taps about 120 ps earlier while the chain, which is
-  cell delay, did not: the centre's registers came 110 to 140 ps after the
-  taps' (run 6's placement). The branch is therefore off, and the fix
-  stays open.
+- The top's registers hang under the register buffer of the tap nearest
+  them in x, on the tap's own spine net. A tap with more than
+  CLOCK_TAP_SINKS register sinks (600 in the top's configuration) gets as
+  many register buffers as that count asks for, side by side on its spine
+  net, and its sinks are cut into as many compact groups of equal size by
+  repeated cuts across the wider side of their box. Each group gets its own
+  tree from the tree builder. The scripts also keep a register branch
+  beside the root for the registers nearer to the die's centre than to any
+  tap (CLOCK_CENTRE_BRANCH), which is off in the top's configuration.
+- The tree stage then balances the branches at SS without derates, with
+  test_mode low. It only adds delay: buffers ahead of a branch's first
+  buffer, until the branch is within half a buffer or
+  CLOCK_BALANCE_TOLERANCE (10 ps) of its target. First each tap is brought
+  to the latest lane pin's arrival, with the clock wires estimated on the
+  spine's lower layer at a third of that layer's resistance, since the
+  spine is routed at three times the minimum width. Then each register
+  buffer is brought to its own lane's pin arrival plus the lanes' mean
+  clk_core insertion (from the lane's slow view), with the clock wires
+  estimated on M5; the spine up to the tap is common to the lane and the
+  registers and drops out. A register branch later than its lane is left as
+  built and shows in the balance log (FLW-0915).
+- No top register may be clocked later than the latest lane register, and
+  the port registers on the east and north edges stay within 50 ps of the
+  lanes' mean register arrival. Whether the tree described above meets
+  this is not known: no layout run has built it yet (commit 6a0247f). The
+  last routed top that was measured, on the flow before the split, did not
+  meet it: its latest clk_core registers were the top's own, at 615.8 ps at
+  SS, which also took the insertion over top and lanes past its 600 ps
+  limit (make signoff run 5, commit f6b7afe). The record of make signoff
+  from a clean checkout gives the runs of the earlier trees.
 - After detailed routing the branches are balanced again on extracted
   parasitics (the routed ECO stage's tap balance). A branch is what one tap
   drives: the buffer beside a lane's clk_core pin, or the first buffer of a
@@ -1284,10 +1295,8 @@ it:
      - 520 ps
      - 80 ps left for routing against 600 ps
 
-The top's registers hang under the taps and are balanced to the lanes' mean
-register arrival. None may be clocked later than the latest lane register, so
-they need no row of their own. The east and north port registers stay within
-50 ps of that mean.
+The top's registers need no row of their own, since none may be clocked
+later than the latest lane register (`clk_core tree`_).
 
 The first routed top had split the limit into 250 ps for the lane and 300 ps
 for the trunk, and that split did not hold. The routed lane tree took 261 ps,
@@ -1327,7 +1336,8 @@ for the clk_core insertion and the static IR drop, their shares add.
      - 600 ps
    * - clk_core skew, without derate
      - balanced inside the lane
-     - taps and top registers balanced to the lanes' mean
+     - taps to the latest lane pin, top registers to their lane's pin plus
+       the lanes' mean insertion
      - 100 ps over both, 70 ps at the tree stage
    * - rx_clk insertion
      - 150 ps

@@ -588,3 +588,32 @@ routed insertion again: tap 3's registers reach 619.4 ps against at most
 default. Run 6's detailed route of the top, which could not have ended with
 its ECO passes and sign-off within the working session, was stopped after
 73 min.
+
+Split taps and the balance on the spine's layer
+-----------------------------------------------
+
+Two changes to the top's tree stage followed run 6. Both were judged on
+copies of run 6's placed top, not in a run of ``make signoff``, and the
+figures below are those given in their commit messages; the build folders
+of those copies did not outlive the session.
+
+- 2d33d5a gives a tap with more than CLOCK_TAP_SINKS (600) register sinks
+  more register buffers on its own spine net, its sinks cut into compact
+  groups of equal size, each with its own tree. At the tree stage every
+  register tree was four buffers deep (the register buffer counted), where
+  taps 3 and 4 had been six deep, and the top's registers spread over 657.4
+  to 717.4 ps against the lanes' mean of about 696 ps (612.2 to 709.0 ps
+  against 646.7 ps as run 6 built them; SS, placement estimates, no
+  derate).
+- With that split the tap balance still read the spine on M5, where taps 3
+  and 4 came 30 to 40 ps late for their extra load, and it delayed the other
+  six taps; on the global routes lanes 3 and 4 then came 32 ps before the
+  rest and every register about 50 ps later than without the split. 6a0247f
+  therefore compares the taps with the spine's wires estimated on its lower
+  layer at a third of the layer's resistance (its routed width), and brings
+  each register branch to its own lane's pin arrival plus the lanes' mean
+  insertion, so that the spine up to the tap drops out.
+
+No layout run has yet built the tree of 6a0247f, so its tap and register
+arrivals, and the clk_core insertion and skew over top and lanes that it
+gives, are not measured.

@@ -15,13 +15,15 @@ notes for the chip team are there too.
 
 ## Status
 
-Not signed off. The lane's recording sign-off run on the closure build
-ended in SIGNOFF PASS (27 checks), and the top's recording run on build
-`ime_top_c18` in SIGNOFF PASS (29 checks, `runs/signoff/ime_top_run.txt`),
-but both stand only for the sources of their time: the top's for the
-constraints and views of 4d044e4. Since then the lane's views carry the
-150 ps limit on the edge at every lane input pin, the shift constraints hold
-the resets static, and the key broadcast is timed over two cycles (below).
+Not signed off. The lane built from the current sources is signed off:
+the lane of `make signoff` run 6 (d5e28d7) ended in SIGNOFF PASS (28
+checks, `runs/signoff/ime_lane_run6.txt`), and the lane's sources have not
+changed since. The top's recording run on build `ime_top_c18` ended in
+SIGNOFF PASS (29 checks, `runs/signoff/ime_top_run.txt`), but it stands
+only for the constraints and views of 4d044e4. Since then the lane's views
+carry the 150 ps limit on the edge at every lane input pin, the shift
+constraints hold the resets static, the key broadcast is timed over two
+cycles (below), and the top's clk_core tree is built differently (below).
 No top database has been built and signed off on the current sources.
 
 The key broadcast had resisted every physical fix: the relay's 192 key
@@ -38,40 +40,27 @@ ordering run catches survivor 28 of that mutants run (coverage record). Its
 six other survivors resemble those that the coverage record shows to be
 unobservable at the ports, and were not traced again.
 
-`make signoff` from a clean checkout has not yet run to its end. Run 5
-(runs/signoff_build.rst), on f6b7afe, built the lane in 78 min on 8
-threads and signed it off beside the top's stages (SIGNOFF PASS, 28 checks,
-runs/signoff/ime_lane_run5.txt, every figure as in run 4). Since 8308e74
-the lanes' key load strobe comes from one register copy per lane placed
-beside its pins, where one register at the centre of the lane row had
-missed setup into lane 0 by -49.1 ps at SS on run 4's global routes; on
-run 5's global routes every lane's strobe pins have at least 511 ps of
-setup slack and the top's func setup at SS reads +13.0 ps (TNS 0). The
-global route took the way round GRT-0183 (e8f2a8c, 144fb91), a known fault
-of the installed OpenROAD's global router: the first session stopped and a
-new session with the repair ended well. The top's detailed route ended
-with 0 violations, and after the first routed ECO pass the top read func
-setup +20.2 ps at SS and hold +6.1 ps at FF, no slew violation in either
-mode, and shift hold -73.8 ps at FF, which the second pass repairs; `make
-measure-top` at SS on that pass fails on clk_core insertion (615.8 ps
-against 600 ps) and skew (106.8 ps against 100 ps) at the top's own
-registers, while the rx figures pass on every lane. Run 5's build folder
-was lost in its second routed ECO pass.
+`make signoff` from a clean checkout has not yet run to its end
+(runs/signoff_build.rst): on the machine of run 6 the whole run takes about
+14 hours, longer than a working session, and no build folder has yet
+outlived one. Run 5 (f6b7afe) went furthest, into the top's second routed
+ECO pass; run 6 (d5e28d7) reached the top's global route.
 
-Run 6 (d5e28d7) signed off the lane again (SIGNOFF PASS, the same figures)
-and reached the top's global route, on a machine that took 1.6 to 2.2
-times as long a stage as run 5's, about 14 hours for the whole of `make
-signoff`. Its tree stage showed why the clk_core insertion runs over: each
-top register hung under the tap nearest it, and taps 3 and 4, beside the
-column above the keep-out where most of the top's logic stands, took 2,937
-and 3,730 clock sinks in trees six buffers deep, 38 to 41 ps after the
-lanes' mean register arrival. A branch of their own beside the spine's
-root (911021c, CLOCK_CENTRE_BRANCH) met the mean at the tree stage, which
-estimates clock wires on M5, but on the global routes the spine on M6 and
-M7 reached the taps about 120 ps earlier while the branch's delay chain did
-not, so its registers came 110 to 140 ps after the taps' (func setup
--141.8 ps and hold -108.0 ps at SS, against +13.0 and +51.5 ps without it);
-the branch is off by default, and the clock fix is open. Release 1.0 has not been made (see "Closed and open").
+The top's registers hang under the clk_core spine's taps. A tap with more
+than CLOCK_TAP_SINKS (600) register sinks gets several register buffers on
+its own spine net, each with its own tree over a compact group of the
+sinks, and the tree stage brings each register branch to its own lane's
+pin arrival plus the lanes' mean insertion, after comparing the taps on an
+estimate of the spine's routed layer (*Pingo-IME specification*, clk_core
+tree; 2d33d5a, 6a0247f). No layout run has built this tree yet, so whether
+the top's registers stay no later than the latest lane register, and the
+clk_core insertion and skew over top and lanes within 600 and 100 ps, is
+not measured on it. On the last routed top that was measured, run 5's
+first routed ECO pass on the earlier tree, insertion and skew were over
+their limits at the top's own registers (table below); the clock fix is
+open until a routed top of the current flow measures it.
+
+Release 1.0 has not been made (see "Closed and open").
 
 ![The routed top](runs/ime_top_eco_routed.png)
 
@@ -177,7 +166,10 @@ that stage's own scripts, so that a change to the routed ECO alone resumes
 `make signoff` at its first pass (e915efa); the key load strobe's second
 register as one copy per lane beside the lane's pins (8308e74, measured on
 run 5's global routes); the lane's sign-off beside the top's stages in
-`make signoff` (f6b7afe).
+`make signoff` (f6b7afe); the split of a tap over 600 register sinks into
+groups with their own trees (2d33d5a), and the tree stage's balance of each
+register branch to its own lane's pin plus the lanes' mean insertion, with
+the taps compared on an estimate of the spine's routed layer (6a0247f).
 
 Open:
 
@@ -189,25 +181,18 @@ Open:
   placement had every lane data pin within 150 ps), the spine clearance,
   and flat timing in shift mode (-52.6 ps at SS and -76.0 ps at FF on
   ime_top_c19a, all at lane D pins that scan_en deselects).
+- clk_core insertion and skew over top and lanes, and the requirement
+  that no top register be clocked later than the latest lane register: not
+  met on the last routed top that was measured (run 5's first routed ECO
+  pass, 615.8 and 106.8 ps at SS at the top's own registers), and not
+  measured on the tree that the current flow builds (split taps, each
+  register branch brought to its own lane; 2d33d5a, 6a0247f), which no
+  layout run has built yet.
 - `make signoff` from a clean checkout (runs/signoff_build.rst) has not
-  reached its end. Run 5 signed off the lane and passed the top's global
-  route (+13.0 ps func setup at SS, six slew violations left for the
-  routed ECO stage), routed the top with 0 violations and was in the
-  second routed ECO pass when these records were written. After the first
-  pass, clk_core insertion (615.8 ps) and skew (106.8 ps) over top and
-  lanes were over their limits at SS, at the top's own registers; region
-  3's branch, which holds the core registers and the key relay at the
-  centre of the lane row, spread from 481.8 to 576.5 ps and the tap
-  balance left it as it was. The cause, traced on run 6's tree stage, is two
-  taps holding most of the top's registers in deep trees; a centre branch
-  beside the root (911021c) failed at global route and is off. The whole run is long (on 8
-  threads the lane 78 min and the top to its global route 1 h 21 min in
-  run 5; the top's detailed route took 52 to 60 min and a routed ECO pass
-  about an hour in earlier builds, and the stage runs two; the top's
-  sign-off 32 to 75 min; on run 6's slower machine each stage took 1.6 to
-  2.2 times as long), and the build folders of runs 2, 4 and 5 were lost
-  before those runs ended, so no run has yet gone from a clean checkout to
-  the top's sign-off.
+  reached its end: the whole run takes about 14 hours on run 6's machine
+  (the stage times are in the record), and no build folder has yet
+  outlived a working session, so no run has yet gone from a clean checkout
+  to the top's sign-off.
 - DR-8 holds only when the tester asserts the resets before test_mode rises
   (a test-program requirement in the integration notes). Counter mode
   tweaked by the address alone reuses keystream on a rewritten line (an
