@@ -275,6 +275,8 @@ module ime_tb;
   int seed = 1;
   int errors = 0;
   bit checks_armed = 1'b0;
+  // from this time irq must be low (set by a core reset, cleared by the next acceptance; negative: no rule)
+  real irq_low_from = -1.0;
   bit finished = 1'b0;
   real core_period = 1.0;
   real core_guard = 0.02;
@@ -760,6 +762,7 @@ module ime_tb;
 
     line.accept_time = $realtime;
     line.accept_cycle = core_cycle;
+    irq_low_from = -1.0;
     if (line.first_offset > 0.0)
       line.first_at = line.accept_time + line.first_offset;
     if (!line.own_key) begin
@@ -1034,6 +1037,12 @@ module ime_tb;
     sampled_irq = irq;
     if (!checks_armed)
       return;
+    // A core reset clears STATUS, and no failure can be recorded before a line is accepted, so
+    // irq must stay low from the time the cleared level has crossed to cfg_clk (the relay tree and
+    // the STATUS and irq-level registers in clk_core, two synchronizer stages and the irq register
+    // in cfg_clk) until the first acceptance after the reset.
+    if (irq_low_from >= 0.0 && $realtime >= irq_low_from && irq !== 1'b0)
+      fail($sformatf("irq %b after a core reset cleared STATUS, with no line accepted since", irq));
     if (!cfg_rst_n) begin
       if (reg_ack)
         fail("reg_ack while cfg_rst_n is low");
@@ -1304,6 +1313,8 @@ module ime_tb;
 
   function automatic void core_reset_asserted();
     core_reset_count++;
+    if (irq_low_from < 0.0)
+      irq_low_from = $realtime + 5.0 * core_period + 3.0 * CFG_PERIOD;
     discard_all_lines();
     for (int slot = 0; slot < 2; slot++)
       slot_state[slot] = SLOT_INVALID;
@@ -2497,6 +2508,7 @@ module ime_tb;
   endtask
 
   task automatic run_all_resets();
+    line_record line;
     int combinations [$];
     bit commit;
     bit core;
@@ -2568,6 +2580,24 @@ module ime_tb;
         expect_status(3'b000);
       end
     end
+
+    // Core and cfg resets together while irq is high. The core reset clears STATUS, so irq must stay
+    // low after both releases: no synchronizer may pass on a level from before the cfg reset.
+    set_irq_enable(3'b111);
+    line = offer_line($urandom_range(0, LANES - 1), 6'($urandom), 1'($urandom), FAULT_TAG);
+    wait_answered(line);
+    expect_status(3'b001);
+    expect_irq(1'b1);
+    fork
+      core_reset_now();
+      cfg_reset();
+    join
+    irq_enable_model = 3'b111;
+    wait_lanes_open();
+    expect_status(3'b000);
+    expect_irq(1'b0);
+    restore_keys();
+
     reset_at_minimum(1'b1, 1'b1, 1'b1);
   endtask
 
