@@ -548,3 +548,89 @@ The whole ``make scan-selftest`` was not run: the top's parts of it need a
 top whose flow reports are in the same build folder, and only the new lane
 case was run on its own, with the commands that the target runs.
 
+
+A synchronizer's first stage kept through reset
+===============================================
+
+With the reset of the first stage taken out of the two-flop synchronizer
+(``rtl/ime_sync.sv`` line 16, ``sync_stage1 <= '0`` removed), every
+synchronizer keeps its first stage through a reset of its own domain and
+passes that level on for one cycle at the first edge after the release. All
+12 runs of the bench of commit f291836 passed on a copy of the RTL with this
+change.
+
+A copy of that bench that printed every output of ime_top at each change
+(not kept) was run on the RTL and on the changed copy, with the plusargs of
+``make bench``. Three runs showed a change at the ports, and no other run
+did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Change at the ports
+   * - all_resets
+     - A core and a cfg reset came together while irq was high. irq fell
+       at the first cfg_clk edge of the resets (6035 ns) and, after the
+       releases, rose again for one cfg_clk cycle (6105 to 6115 ns). The register port's irq synchronizer had kept the high
+       level from before the resets, while the core reset had cleared
+       STATUS. irq follows STATUS after a cfg reset (*Pingo-IME
+       specification*, Resets, cfg reset), and STATUS was 0.
+   * - cfg_reset, key_commit
+     - The first access after a cfg reset was acknowledged one cfg_clk cycle
+       sooner (1235 instead of 1245 ns in cfg_reset, 3015 instead of
+       3025 ns in key_commit), because the register port's confirmation
+       synchronizer passed on the confirmation from before the reset.
+
+The second change is not a fault that a port rule can name. The core's
+confirmation (core_ready) falls while cfg_running, the cfg reset's
+synchronized level in clk_core, is low, and rises again a few clk_core
+cycles after cfg_rst_n rises, since the reset lowers the register request
+and the core aborts or finishes any commit within the 40 ns minimum length
+(*Pingo-IME specification*, Resets, Minimum lengths). This was read from the
+RTL, not run. The level that the first stage keeps is therefore either low,
+which changes nothing, or the high level that the core also shows after the
+release, so the port resumes on a true confirmation, one edge early. The
+specification sets no time for the first access after a cfg reset, and the
+bench does not time it.
+
+The bench now checks the first change:
+
+- Every run, before every cfg_clk edge: from 5 clk_core and 3 cfg_clk
+  periods after core_rst_n falls until the next request is accepted, irq
+  must be low. The core reset clears STATUS and the core's irq level at the
+  third clk_core edge after the assertion (*Pingo-IME specification*,
+  Resets, Core reset), the level then passes the two-flop synchronizer and
+  the irq register in cfg_clk, and no failure can be recorded before a line
+  is accepted.
+- all_resets run, a new step before the resets at their minimum lengths:
+  one line with a tag fault sets STATUS bit TAG_FAIL with every irq enable
+  set, irq must read 1, then core_rst_n and cfg_rst_n are asserted together
+  for their minimum lengths. Afterwards STATUS must read 0 and irq 0. The
+  step adds 1.3 us of simulated time to the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Build
+     - Result (bench of commit 368388b)
+   * - RTL, ``make bench BENCH_THREADS=4``
+     - all 12 runs pass, 26.56 s of runs
+   * - copy with the first stage's reset removed, ``make -f tests/bench.mk
+       bench`` with ``BENCH_ROOT`` on the copy
+     - all_resets fails, 11 runs pass. Four errors ``irq 1 after a core
+       reset cleared STATUS, with no line accepted since``, at 6114.8,
+       9474.8 and 11024.8 ns (steps of the run in which irq was high at a
+       core and cfg reset) and at 37914.8 ns (the new step)
+
+On commit 368388b the sign-off tool's checks that run this bench passed
+(2026-12-30, default threads): ``signoff run signoff/ime_top.toml --only
+lock,design,bench,coverage,mutants`` gave bench 25 of 25 (175 s), lines
+99.52% and branches 98.72%, and mutants 27 of 30 and 17 of 20 in control
+logic, with the same six survivors as the function record's run of
+2026-12-28 (2, 15, 25, 95, 100 and 108), and ``signoff run signoff/ime_lane.toml --only
+lock,design,bench`` gave bench 17 of 17. The tool's draw holds no mutant of
+the first stage's reset, so the replay above is the run that shows this
+fault caught.

@@ -94,8 +94,10 @@ not traced again.
 Bench on the current RTL
 ========================
 
-``make bench BENCH_THREADS=4`` on commit 6a0247f passed all 12 runs in
-26.45 s of runs (2 min 12 s with the Verilator build). The workload run
+``make bench BENCH_THREADS=4`` on commit 368388b passed all 12 runs in
+26.56 s of runs. That bench adds the irq check after a core reset (coverage
+record, section A synchronizer's first stage kept through reset). The
+workload run
 offers 24 lines to every lane twice, first with random IDs and then with one
 ID, and reports the worst lane's mean acceptance interval after four lines
 of warm-up. Both phases read 100.00 cycles, and the ready checks hold every

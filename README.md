@@ -33,12 +33,12 @@ wires run the 1.3 mm lane row in one cycle, and the sixth ECO pass
 than the key words, so the words have stood at the lane pins for a cycle
 when a lane loads them. Their paths carry a two-cycle setup exception, which
 an assertion in the RTL checks at every clk_core edge of every bench run
-(seen failing in all 12 runs with the strobe moved back one stage). The
-bench passes all 12 runs on 40c5c78, the sign-off tool's coverage and
-mutants checks passed on the work tree of 425d9c2, and a new phase of the
-ordering run catches survivor 28 of that mutants run (coverage record). Its
-six other survivors resemble those that the coverage record shows to be
-unobservable at the ports, and were not traced again.
+(seen failing in all 12 runs with the strobe moved back one stage). On
+368388b the bench passes all 12 runs and the sign-off tool's bench, coverage
+and mutants checks pass. The mutants check leaves six survivors, each of a
+kind that the coverage record shows cannot reach the ports or, for the
+scan_out gate, that the scan bench catches on the netlist; they were not
+traced again.
 
 `make signoff` from a clean checkout has not yet run to its end
 (runs/signoff_build.rst): on the machine of run 6 the whole run takes about
